@@ -115,6 +115,16 @@ if {![info exists ::test_pins_held] || !$::test_pins_held} {
     set_max_delay 6000 -ignore_clock_latency -from [get_ports scan_en]
 }
 
+# Bound the chains' die pins where scan_en is free
+# The chains shift only on the 100 MHz test clocks, and the partitions' chains
+# run from the south edge to every partition, which no core period covers. Their
+# paths from scan_in and to scan_out are held to the 6 ns that the tester
+# leaves, as scan_en's are. Sign-off times them in shift at 10 ns.
+if {![info exists ::test_pins_held] || !$::test_pins_held} {
+    set_max_delay 6000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_max_delay 6000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+}
+
 # Bound the resets
 # core_rst_n and apb_rst_n are asynchronous and reach only reset synchronizers,
 # here and in the partitions, where core_rst_n also forms rx_rst_n. Each path

@@ -8,6 +8,8 @@ proc verdict { name passed detail } {
   if { $passed } { incr passes } else { incr failures }
 }
 
+source [file join [file dirname [info script]] ../flow/common/query.tcl]
+
 # Read the kit, the blocks and the layout
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
@@ -199,6 +201,108 @@ for {set board 0} {$board < 8} {incr board} {
 }
 verdict pin_sides [expr {[llength $wrong] == 0 && [dict size $board_y] == 8}] \
   "[dict size $board_y] boards placed; wrong: [lrange $wrong 0 5]"
+
+# Scan flops of the top swapped, only flops with asynchronous resets left plain
+set scan_flops {}
+set plain {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { [string match SDF* $master_name] } {
+    lappend scan_flops $inst
+  } elseif { [regexp {^(DFF|DHL|DLL)} $master_name] && ![string match DFFASRHQN* $master_name] } {
+    lappend plain "[$inst getName] $master_name"
+  }
+}
+verdict scan_swap [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, [llength $plain] plain flops left [lrange $plain 0 5]"
+
+# Shift targets of a net through repeaters: scan_out ports, SI pins and partition scan inputs
+proc shift_targets { net depth } {
+  set targets {}
+  foreach bterm [$net getBTerms] {
+    if { [string match scan_out* [$bterm getName]] } {
+      lappend targets [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if { $pin eq "SI" } {
+      lappend targets [list flop $inst]
+    } elseif { [[$inst getMaster] getName] eq "bb_port" && [regexp {^scan_in\[([01])\]$} $pin -> chain] } {
+      lappend targets [list partition [list $inst $chain]]
+    } elseif { $depth > 0 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      foreach other [$inst getITerms] {
+        if { [$other isOutputSignal] && [$other getNet] ne "NULL" } {
+          lappend targets {*}[shift_targets [$other getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $targets
+}
+
+# Follow each chain from scan_in to scan_out
+# Chain 2i passes through port i's core_clk chain and 2i+1 through its
+# receive chain. Chains 16 to 18 hold the top's core_clk flops and 19 its
+# apb_clk flops, one clock to a chain.
+set chained 0
+set chain_faults {}
+for { set chain 0 } { $chain < 20 } { incr chain } {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+    lappend chain_faults "chain $chain has no scan_in net"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set clocks {}
+  set through {}
+  set end ""
+  while { $length <= [llength $scan_flops] } {
+    set targets [shift_targets $net 64]
+    if { [llength $targets] != 1 } {
+      lappend chain_faults "chain $chain forks or breaks after $length flops"
+      break
+    }
+    lassign [lindex $targets 0] kind target
+    if { $kind eq "port" } {
+      set end $target
+      break
+    }
+    if { $kind eq "partition" } {
+      lassign $target inst port_chain
+      lappend through "[$inst getName]/$port_chain"
+      set net [[$inst findITerm "scan_out\[$port_chain\]"] getNet]
+    } else {
+      incr length
+      lappend clocks [lindex [clock_source $target] 0]
+      set net [[$target findITerm QN] getNet]
+    }
+    if { $net eq "NULL" } {
+      lappend chain_faults "chain $chain stops after $length flops"
+      break
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  if { $chain < 16 } {
+    set expected [list "u_port[expr {$chain / 2}]/[expr {$chain % 2}]"]
+    set ok [expr {$through eq $expected && $length == 0}]
+  } else {
+    set ok [expr {[llength $through] == 0 && $length > 0
+                  && $clocks eq [expr {$chain == 19 ? "apb_clk" : "core_clk"}]}]
+  }
+  if { !$ok || $end ne "scan_out\[$chain\]" } {
+    lappend chain_faults "chain $chain runs through '$through' with $length flops on '$clocks' to '$end'"
+  }
+  puts "  chain $chain: $length top flops on '$clocks' through '$through' to $end"
+  incr chained $length
+}
+verdict scan_chains [expr {[llength $chain_faults] == 0 && $chained == [llength $scan_flops]}] \
+  "$chained of [llength $scan_flops] top scan flops on chains, partition chains wired; [join [lrange $chain_faults 0 5] {, }]"
 
 # Layers: no pin, strap or wire above M7, and the flow routes no higher
 set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]

@@ -28,6 +28,7 @@ export SKIP_REPORT_METRICS = 1
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(HUB_FLOW)die.tcl
+export POST_FLOORPLAN_TCL = $(HUB_FLOW)../common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HUB_FLOW)macros.tcl
 export POST_MACRO_PLACE_TCL = $(HUB_FLOW)pins.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -43,6 +44,7 @@ export POST_PDN_TCL = $(HUB_FLOW)write_floorplan.tcl
 # Placement
 export PRE_TAPCELL_TCL = $(HUB_FLOW)regions.tcl
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(HUB_FLOW)scan_stitch.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HUB_FLOW)write_placement.tcl
 
 # Clock tree

@@ -32,7 +32,7 @@ export SKIP_REPORT_METRICS = 1
 export DIE_AREA ?= 0 0 65.232 131.760
 export CORE_AREA ?= 1.080 1.080 64.152 130.680
 export FOOTPRINT_TCL = $(BB_PORT_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(BB_PORT_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export PDN_TCL = $(BB_PORT_DIR)/pdn.tcl
 
 # Routing layers
