@@ -64,6 +64,8 @@ export HUB_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clusterin
   $(HUB_CTS_LIMITS)
 export HUB_BANK_CLOCK_CELL = BUFx6f_ASAP7_75t_L
 export HUB_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export HUB_LANE_CELL = BUFx6f_ASAP7_75t_L
+export HUB_LANE_OFFSET = 1.0
 export HUB_PAD_CELL = BUFx4_ASAP7_75t_L
 export HUB_PAD_STEP = 25
 export HUB_PAD_MAX = 16

@@ -135,6 +135,10 @@ foreach side {north south} {
     $side [llength $clock_pins] $pads $before $shortfall]
 }
 
+# Match the transmit lanes and clocks from the partition pins to the die pins
+source [file join [file dirname [info script]] transmit.tcl]
+estimate_parasitics -placement
+
 # Repair setup with scan_en held low and the transmit lanes out, then hold with both back
 # In the functional mode scan_en is held low and in shift the clock is 10 ns, so its functional budget to
 # the partitions is never timed at sign-off. The partition view has no path from core_clk to tx_fclk,

@@ -26,15 +26,6 @@ proc output_chain { bterm } {
   error "[$bterm getName] has no driver"
 }
 
-proc output_net { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getNet]
-    }
-  }
-  error "[$inst getName] has no output"
-}
-
 proc swap_master { inst name } {
   set master [[ord::get_db] findMaster $name]
   if { $master eq "NULL" } {

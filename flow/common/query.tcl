@@ -13,6 +13,15 @@ proc input_net { inst pin } {
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
 # Driver of a net as {port NAME}, {cell ITERM} or {none {}}
 proc net_driver { net } {
   foreach bterm [$net getBTerms] {
