@@ -3,10 +3,14 @@
 include = "signoff/bb_port.limits.toml"
 design = "designs/bb_port.json"
 
+# The layout's work folder; a trial layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/bb_port/flow"
+
 [files]
 synth = "build/bb_port/synth/bb_port.v"
-def = "build/bb_port/flow/results/asap7/bb_port/base/6_final.def"
-gds = "build/bb_port/flow/results/asap7/bb_port/base/6_final.gds"
+def = "$layout/results/asap7/bb_port/base/6_final.def"
+gds = "$layout/results/asap7/bb_port/base/6_final.gds"
 
 [[mode]]
 name = "func"

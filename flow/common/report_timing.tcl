@@ -26,6 +26,11 @@ if { [string match 5_1* $stage] } {
 } elseif { [regexp {^(5_route|5_2|5_3|6_)} $stage] } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+  # Read the extracted wires back, since the timer sees them only as SPEF
+  set spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
