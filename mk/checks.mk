@@ -87,8 +87,19 @@ check-scan-shift:
 	  python3 scripts/scan_shift.py); \
 	exit $$failed
 
+# N-well taps of the top's own rows, beside the partitions' own runs
+# The sign-off wells check counts the n-wells inside the partitions' GDS but
+# takes taps only from the top's own cells, so this check stands in for it.
+CHECK_HUB_GDS ?= $(HUB_RESULTS)/6_final.gds
+PYTHON_EXE ?= python3
+check-wells:
+	@failed=0; \
+	$(call check_session,wells_bb_port,WELLS_GDS=$(BB_PORT_RESULTS)/6_final.gds,$(PYTHON_EXE) scripts/check_wells.py); \
+	$(call check_session,wells_bb_hub,WELLS_GDS=$(CHECK_HUB_GDS) WELLS_BLOCK=bb_port,$(PYTHON_EXE) scripts/check_wells.py); \
+	exit $$failed
+
 CHECK_TARGETS := check-clocks check-lanes check-floorplan-figures check-flat-timing check-shift-hold \
-  check-scan-shift check-xcheck check-scan-bank
+  check-scan-shift check-xcheck check-scan-bank check-wells
 
 # Every own check, going on past failures
 checks:
@@ -98,4 +109,4 @@ checks:
 	  grep -h '^check ' $(CHECKS)/$$target.log | grep FAIL | sed 's/^/  /' || true; \
 	done; exit $$failed
 
-.PHONY: checks check-clocks check-lanes check-floorplan-figures check-flat-timing check-shift-hold check-scan-shift
+.PHONY: check-wells checks check-clocks check-lanes check-floorplan-figures check-flat-timing check-shift-hold check-scan-shift
