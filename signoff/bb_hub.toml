@@ -1,6 +1,6 @@
 # Hub top-level sign-off
 
-include = "signoff/bb_hub.limits.toml"
+include = ["signoff/bb_hub.limits.toml", "flow/bb_hub/power_sources.toml"]
 design = "designs/bb_hub.json"
 
 [files]
@@ -56,6 +56,15 @@ modes = ["shift"]
 input_ns = [0.2, 4.0]
 
 # Resets
+# The partitions' reset pins each feed a reset synchronizer inside the
+# partition, which the partition's own crossings check judges. This entry comes
+# first, so that it takes the crossings into those pins.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "u_cfg.link_reset"]
+to = ["u_port*.core_rst_n", "u_port*.rx_rst_n"]
+reason = "core_rst_n and the LINK_RESET bits reach only the partitions' reset pins, behind each of which the partition holds its own reset synchronizer; a receive reset pin is the AND of core_rst_n and the inverted LINK_RESET bit, so it asserts with either and releases only through the synchronizer on the receive clock"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
@@ -84,3 +93,11 @@ reason = "the layout swaps the flops for scan flops and stitches all chains, whi
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "every register is a 32-bit word, so the two low address bits carry nothing, and a transfer starts on apb_psel alone, so that one whose setup phase fell in reset still ends"
+
+# Record bits 1 and 0 are tied to zero inside the partition, so its timing
+# view gives them no clock
+[[crossing]]
+scheme = "static"
+from = ["u_port*.log_data"]
+to = ["u_logmerge.g_port[*].u_stage.out_data", "u_logmerge.g_port[*].u_stage.skid_data"]
+reason = "log_data bits 1 and 0 of every partition are constant zero by the record format, which the partition's structure check allows"
