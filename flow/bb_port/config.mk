@@ -13,15 +13,15 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 
 # Corners
-# Hold is repaired with 35 ps kept back. Extraction after routing reads
-# scan input hold up to 25 ps worse than the global route estimate, and hold
-# inside the partition reads a few ps worse again when timed flat at the top.
+# Hold is repaired with 10 ps kept back. A margin of 35 ps added some 13,000
+# buffers, mostly on shift paths, and took the routed core to 80%, while the
+# whole sign-off run of the 10 ps layout met hold in both modes at every corner.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 35
+export HOLD_SLACK_MARGIN = 10
 export LAYER_PARASITICS_FILE = $(BB_PORT_DIR)/parasitics.tcl
 export SKIP_REPORT_METRICS = 1
 

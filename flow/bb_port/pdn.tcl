@@ -12,7 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.12 -pitch 10.8 -offset 2.7
+# M5 straps stand at half the M6 pitch: at 10.8 um the clock leaf buffers
+# between them dropped 0.65% against the partition's 0.5%.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.12 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.192 -pitch 10.8 -offset 2.7
 
 # Join the layers
