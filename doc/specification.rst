@@ -518,6 +518,16 @@ The transmit lanes are compared with ``tx_fclk`` at the pin on the same edge. Le
 
 The launch flops and the divider flop share one clock leaf, and every lane and the clock use the same LVT output chain with equal route lengths. Note that the generated-clock buffer (about 30 ps) stands in the clock path alone. With bare chains the data would lead by about 30 ps, outside the early limit, so every lane path needs about 20 ps of added delay to land at -10 ps. The per-lane skew table shows the offset of all sixteen links at SS and FF.
 
+At the top, every lane and every ``tx_fclk`` leaves its partition pin through one LVT ``BUFx6f`` placed 1 um from the die edge, level with its die pin, and kept out of timing repair. The top then adds no skew of its own between a lane and its clock.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Two exceptions lie inside one clock. Both have a reason that is checked.
+
+* A lane bit and the ``tx_fclk`` edge that frames it leave on the same ``core_clk`` edge, so the transmit lanes are checked on the launching edge (a multicycle of 0 for setup and -1 for hold). The testbench's board receiver fails a run if a lane changes at any time other than an edge of ``tx_fclk``.
+* In ``func`` the paths from the die's ``scan_in`` pins and to its ``scan_out`` pins are false. With ``scan_en`` at 0 every flop takes D, not SI. The partitions' timing views carry their chain arcs without that condition. The equivalence check of the final netlist holds ``scan_en`` at 0 against the RTL, in which ``scan_in`` is unread, and so proves that ``scan_in`` reaches nothing.
+
 Clock-domain crossings
 ----------------------
 
@@ -567,7 +577,7 @@ Clock-domain crossings
 
 The synchronizers of the handshake, the busy state and the flag reset to 1, so that after its reset each side waits until it sees a real low. ``tx_fclk`` is derived from ``core_clk`` and is no crossing. The transmit lanes are timed against it as described above. ``log_valid``, ``log_ready`` and ``log_data`` are ``core_clk`` ports.
 
-Every crossing path is bounded by a maximum delay of 1 ns, counted without clock latency, and has no hold check. The bound keeps the skew between Gray pointer bits well below a write period, and lets FIFO and handshake data settle before the pointer or request that exposes it leaves its second synchronizer stage. No multicycle or false path is used inside one clock.
+Every crossing path is bounded by a maximum delay of 1 ns, counted without clock latency, and has no hold check. The bound keeps the skew between Gray pointer bits well below a write period, and lets FIFO and handshake data settle before the pointer or request that exposes it leaves its second synchronizer stage. No other multicycle or false path is used inside one clock (see Timing exceptions).
 
 Resets
 ------
@@ -689,6 +699,8 @@ There are 20 chains (``SCAN_CHAINS``), numbered as in Interface, Die pins. Each 
    * - 19
      - ``apb_clk``
      - ``apb_clk`` flops of the top
+
+The layout stitches the chains after global placement, in snake order by rows. The top's ``core_clk`` flops are split by position into three parts of equal length, west to east, for chains 16 to 18. Each die scan pin has a buffer beside it that timing repair keeps, and the partitions' chains run from these buffers to the partition pins and back.
 
 The falling-edge capture flops stand at the head of the receive chain, ahead of the rising-edge flops, so that each shift clock moves every bit by one place. No chain ends on the first stage of a synchronizer. The asynchronous stages of ``bb_reset_sync`` are not scan flops, because no ASAP7 scan flop has an asynchronous reset. ASAP7's scan flop has only an inverted output, so bits invert from flop to flop along a chain.
 

@@ -84,9 +84,9 @@ reason = "four-phase request and acknowledge flags, and the core-in-reset flag, 
 # Scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
 stage = "layout"
-reason = "the layout swaps the flops for scan flops and stitches all chains, which the RTL leaves open"
+reason = "the layout swaps the flops for scan flops, stitches the top's chains and wires the partitions' chains to the die pins, which the RTL leaves open"
 
 # Structure
 [[allow]]

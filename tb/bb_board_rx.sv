@@ -83,4 +83,22 @@ module bb_board_rx #(
     end
   end
 
+  // Lane bits change only with an edge of tx_fclk
+  // A lane bit and the tx_fclk edge that frames it leave on the same core_clk
+  // edge, and the constraints time both on that edge (a multicycle of 0 for
+  // setup and -1 for hold). Any lane change away from a tx_fclk edge fails.
+  real t_fclk_edge = -1.0;
+  always @(posedge tx_fclk or negedge tx_fclk) begin
+    t_fclk_edge = now_ns();
+  end
+  always @(tx_d or tx_frame) begin
+    real t_change;
+    t_change = now_ns();
+    #(1ps);
+    if (core_running && (t_fclk_edge < 0.0 || t_change - t_fclk_edge > 0.0005 || t_change - t_fclk_edge < -0.0005)) begin
+      bench_error($sformatf("port %0d lanes changed at %0.3f ns, away from the tx_fclk edge at %0.3f ns",
+                            PORT, t_change, t_fclk_edge));
+    end
+  end
+
 endmodule

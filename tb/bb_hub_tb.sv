@@ -7,10 +7,12 @@ module bb_hub_tb;
   import bb_model_pkg::*;
 
   // Die pins
+  // The resets start high, so that each falls at time 0 from every start state
+  // and the synchronizers' asynchronous clear acts there, as on the board.
   logic core_clk;
-  logic core_rst_n;
+  logic core_rst_n = 1'b1;
   logic apb_clk;
-  logic apb_rst_n;
+  logic apb_rst_n = 1'b1;
   wire [7:0] rx_fclk;
   wire [63:0] rx_d;
   wire [7:0] rx_frame;
