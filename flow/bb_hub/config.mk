@@ -13,8 +13,11 @@ export ADDITIONAL_LEFS = $(PORT_LEF) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 export ADDITIONAL_LIBS = $(PORT_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 
 # Setup corner and cell flavours
+# SLVT cells and a 20 ps setup margin let repair close the legs into the banks,
+# which missed by 120 ps at global route with RVT and LVT alone.
 export CORNER = WC
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = RVT LVT SLVT
+export SETUP_SLACK_MARGIN = 20
 
 # Corners
 # Every corner carries the SRAM's typical view and the partition's view of that corner. Hold is

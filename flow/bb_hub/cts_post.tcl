@@ -34,8 +34,10 @@ proc hub_leaf_nets { root } {
 }
 
 # Hang each bank clock pin on the register tree beside the nearest leaf of its half
-# Each bank gets a buffer of its own, driven from the leaf buffer's input, because two banks' clock
-# pins on one leaf took its slew past 130 ps.
+# Each bank gets a buffer of its own, because two banks' clock pins on one leaf took its slew past
+# 130 ps. The buffer is driven from the leaf net, so that the bank is clocked one buffer after the
+# leaf's registers: the address and enable legs into the banks are the top's longest, while the
+# read leg out of them has over 300 ps to spare.
 set bank_master [[ord::get_db] findMaster $::env(HUB_BANK_CLOCK_CELL)]
 foreach side {north south} {
   set leaves($side) [hub_leaf_nets [$block findNet clk_local_$side]]
@@ -66,7 +68,7 @@ foreach name $::hub_bank_clock_pins {
   $output setSigType CLOCK
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $output
   $iterm connect $output
   puts [format "Bank clock %s beside %s, %.1f um away" $name [$leaf getName] [expr {$best_distance / double($dbu)}]]

@@ -64,7 +64,7 @@ foreach bterm [$block getBTerms] {
   lassign [pin_center $bterm] pin_x pin_y
   set core [$block getCoreArea]
   set offset [expr {round($::env(HUB_LANE_OFFSET) * [$block getDbUnitsPerMicron])}]
-  if { $pin_x <= [$core xMin] } {
+  if { $pin_x < ([$core xMin] + [$core xMax]) / 2 } {
     set x [expr {[$core xMin] + $offset}]
   } else {
     set x [expr {[$core xMax] - $offset - [$lane_master getWidth]}]
