@@ -30,10 +30,26 @@ foreach delay {max min} check {setup hold} {
 }
 
 # Every path, ports included, for reference. The port budgets here count from
-# the edge at the die pin, not from the mean arrival, so these are not judged.
+# the edge at the die pin, not from the mean arrival, so these are not judged,
+# except for the transmit lanes, which count from their forwarded clock.
 foreach delay {max min} check {setup hold} {
+  set lanes {}
   dict for {group slack} [group_slacks $delay] {
     puts [format "  all paths %-30s %8.1f ps" $group $slack]
+    if { [string match {* tx_fclk_*} $group] } {
+      lappend lanes $slack
+    }
+  }
+
+  # Judge the transmit lanes against their forwarded clocks, flat, so that
+  # the tree they share inside the partition is credited as common path
+  if { $mode eq "func" } {
+    if { [llength $lanes] != 8 } {
+      give_up "found [llength $lanes] transmit clock groups for $check, not 8"
+    }
+    set worst [tcl::mathfunc::min {*}$lanes]
+    verdict ${mode}_lanes_${check}_$corner [expr {$worst >= 0.0}] \
+      [format "worst transmit lane %s slack %.1f ps against tx_fclk over 8 links" $check $worst]
   }
 }
 
