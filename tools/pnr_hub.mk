@@ -107,9 +107,12 @@ route-bb_hub: hub-inputs
 	$(HUB_ORFS) $(HUB_KEEP_GRT) $(HUB_RESULTS)/5_route.odb $(HUB_RESULTS)/5_route.sdc
 	$(call hub_timing,5_route)
 
+# The GDS merge reads its LEF list from a layer file that the flow writes
+# once, so it is written again: a stale one drops the cells of a newly
+# allowed threshold voltage from the GDS.
 final-bb_hub: hub-inputs
 	@echo "== bb_hub: final database, DEF, netlist and GDS"
-	rm -f $(HUB_RESULTS)/6_*
+	rm -f $(HUB_RESULTS)/6_* $(HUB_FLOW_DIR)/objects/asap7/bb_hub/base/klayout.lyt
 	$(HUB_ORFS) $(HUB_KEEP_ROUTE) $(HUB_RESULTS)/6_final.def $(HUB_RESULTS)/6_final.gds
 	$(call hub_timing,6_final)
 	$(call hub_clocks,6_final)
