@@ -57,7 +57,8 @@
       "+test=netwrite +seed=4",
       "+test=core_reset +seed=5 +verilator+rand+reset+2",
       "+test=link_reset +seed=6",
-      "+test=port0 +seed=7"
+      "+test=port0 +seed=7",
+      "+test=table_reset +seed=8"
     ],
     "files": [
       "rtl/bb_lane_queue.sv",

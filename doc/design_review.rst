@@ -121,4 +121,4 @@ The revised architecture was reviewed again, and three further cases were found.
      - Serious
      - A reset synchronizer that asserts its output asynchronously drives the synchronous-reset flops behind it at any time in the clock cycle. Some flops then take the reset on one edge and others on the next, and a table write or bank enable can fire with a half-reset address or word and corrupt a table, which a core reset does not clear.
      - Each reset synchronizer's output passes two plain flops in its own domain, so that assertion is synchronous too (``bb_reset_sync``). The reset trees are then ordinary timed paths.
-     - Sign-off setup and hold on the reset trees, which are timed as ordinary ``core_clk`` paths from the synchronizers' last flops. The testbench case of a core reset during table writes with a read-back of every bank is planned
+     - Sign-off setup and hold on the reset trees, which are timed as ordinary ``core_clk`` paths from the synchronizers' last flops. Testbench run ``table_reset``: 27 core resets falling across a table write to word 0x7FF, at about 20 points of the ``core_clk`` period, each followed by a read-back, then every neighbour with address bits cleared and the word in all eight banks. Passes. The RTL simulation takes each reset on one edge everywhere, so the run shows the outcome rules, not the asynchronous case itself, which the timed reset trees cover

@@ -377,7 +377,7 @@ Requests that meet
    * - ``TABLE_READ`` and lookups
      - As a write: one cycle of the chosen bank, ahead of lookups
    * - APB transfer during core reset
-     - Ends with ``apb_pslverr``, also when the reset arrives while the transfer waits, and has no effect. The APB side learns of a core reset through a synchronizer, so a transfer that ends within 4 ``apb_clk`` cycles after ``core_rst_n`` falls may instead end without error. The core then executed it before the reset took hold, and its effect stays (a table write, for example)
+     - Ends with ``apb_pslverr``, also when the reset arrives while the transfer waits. A transfer that started while the core was in reset has no effect. One that was already under way may have been executed by the core before the reset took hold, and then its effect stays (a table write, for example), so you must rewrite a table word whose write ended with ``apb_pslverr`` after a core reset. No transfer executes after the reset. The APB side learns of a core reset through a synchronizer, so a transfer that ends within 4 ``apb_clk`` cycles after ``core_rst_n`` falls may instead end without error, and has then been executed
    * - APB transfer during APB reset
      - ``apb_pready`` and ``apb_pslverr`` are 1 and ``apb_prdata`` is 0. A transfer that the core side had taken before the reset still completes there, and no transfer executes after the reset
 

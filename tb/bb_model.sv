@@ -354,6 +354,18 @@ package bb_model_pkg;
     int unsigned records_total;
     int outcome_count [3];
 
+    // Round robin of the log merge, judged from the stream alone
+    real merge_arise_ns = 40.0;
+    real merge_settle_ns = 4.0;
+    real merge_memory_ns = 4000.0;
+    int merge_limit = 2;
+    real merge_last [8];
+    real merge_times [$];
+    int merge_ports [$];
+    int merge_judged;
+    int merge_contended;
+    int merge_busiest;
+
     function new();
       race_count = 0;
       race_active = 1'b0;
@@ -361,6 +373,9 @@ package bb_model_pkg;
       drops_allowed = 1'b0;
       records_total = 0;
       trace_port = -1;
+      merge_judged = 0;
+      merge_contended = 0;
+      merge_busiest = 0;
       foreach (outcome_count[k]) begin
         outcome_count[k] = 0;
       end
@@ -385,6 +400,11 @@ package bb_model_pkg;
     // Core reset clears every core and receive domain, the table contents stay
     function void core_reset(real t);
       bb_timeline_event change;
+      foreach (merge_last[i]) begin
+        merge_last[i] = -1.0;
+      end
+      merge_times.delete();
+      merge_ports.delete();
       table_addr = '0;
       errmask = '0;
       table_rdata = '0;
@@ -1138,6 +1158,7 @@ package bb_model_pkg;
         bench_error($sformatf("port %0d record %016h came before its packet ended", port, data));
       end
       source.drops += found;
+      judge_merge(port, source.items[found].t_early, t);
       if (source.items[found].race > 0) begin
         bb_race_outcome outcome;
         outcome = new();
@@ -1150,6 +1171,60 @@ package bb_model_pkg;
       end
       repeat (found + 1) begin
         void'(source.items.pop_front());
+      end
+    endfunction
+
+    // A record that arose before its port's previous record was sent kept that port waiting at the merge from
+    // shortly after that record until now. Round robin then lets no other port send more than one record in that
+    // time, and one more that the merge may have chosen before the wait began.
+    function void judge_merge(int port, real t_early, real t);
+      int sent [8];
+      int busiest;
+      int busiest_port;
+      int others;
+      real wait_start;
+      if (merge_last[port] >= 0.0 && t_early + merge_arise_ns <= merge_last[port] &&
+          merge_last[port] > t - merge_memory_ns) begin
+        wait_start = merge_last[port] + merge_settle_ns;
+        foreach (sent[p]) begin
+          sent[p] = 0;
+        end
+        foreach (merge_times[k]) begin
+          if (merge_times[k] > wait_start) begin
+            sent[merge_ports[k]]++;
+          end
+        end
+        busiest = 0;
+        busiest_port = 0;
+        others = 0;
+        foreach (sent[p]) begin
+          if (p != port && sent[p] > 0) begin
+            others++;
+            if (sent[p] > busiest) begin
+              busiest = sent[p];
+              busiest_port = p;
+            end
+          end
+        end
+        merge_judged++;
+        if (others >= 2) begin
+          merge_contended++;
+        end
+        if (busiest > merge_busiest) begin
+          merge_busiest = busiest;
+        end
+        if (busiest > merge_limit) begin
+          bench_error($sformatf("log merge: port %0d waited from %0.1f to %0.1f ns while port %0d sent %0d records",
+                                port, wait_start, t, busiest_port, busiest));
+        end
+      end
+      merge_last[port] = t;
+      merge_times.push_back(t);
+      merge_ports.push_back(port);
+
+      while (merge_times.size() > 0 && merge_times[0] < t - merge_memory_ns) begin
+        void'(merge_times.pop_front());
+        void'(merge_ports.pop_front());
       end
     endfunction
 
