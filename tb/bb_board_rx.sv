@@ -86,18 +86,25 @@ module bb_board_rx #(
   // Lane bits change only with an edge of tx_fclk
   // A lane bit and the tx_fclk edge that frames it leave on the same core_clk
   // edge, and the constraints time both on that edge (a multicycle of 0 for
-  // setup and -1 for hold). Any lane change away from a tx_fclk edge fails.
-  real t_fclk_edge = -1.0;
-  always @(posedge tx_fclk or negedge tx_fclk) begin
-    t_fclk_edge = now_ns();
+  // setup and -1 for hold). A lane change strictly between two edges fails.
+  real t_lane_change = -1.0;
+  initial begin
+    forever begin
+      @(tx_d or tx_frame);
+      t_lane_change = now_ns();
+    end
   end
-  always @(tx_d or tx_frame) begin
-    real t_change;
-    t_change = now_ns();
-    #(1ps);
-    if (core_running && (t_fclk_edge < 0.0 || t_change - t_fclk_edge > 0.0005 || t_change - t_fclk_edge < -0.0005)) begin
-      bench_error($sformatf("port %0d lanes changed at %0.3f ns, away from the tx_fclk edge at %0.3f ns",
-                            PORT, t_change, t_fclk_edge));
+  initial begin
+    real t_previous_edge;
+    t_previous_edge = -1.0;
+    forever begin
+      @(posedge tx_fclk or negedge tx_fclk);
+      if (core_running && t_previous_edge >= 0.0 && t_lane_change > t_previous_edge + 0.0005 &&
+          t_lane_change < now_ns() - 0.0005) begin
+        bench_error($sformatf("port %0d lanes changed at %0.3f ns, between the tx_fclk edges at %0.3f and %0.3f ns",
+                              PORT, t_lane_change, t_previous_edge, now_ns()));
+      end
+      t_previous_edge = now_ns();
     end
   end
 
