@@ -101,3 +101,11 @@ scheme = "static"
 from = ["u_port*.log_data"]
 to = ["u_logmerge.g_port[*].u_stage.out_data", "u_logmerge.g_port[*].u_stage.skid_data"]
 reason = "log_data bits 1 and 0 of every partition are constant zero by the record format, which the partition's structure check allows"
+
+# The die's scan inputs in func, where they are false paths
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches the partitions' chains only while scan_en is 1; func holds scan_en at 0, and the equivalence check proves with it at 0 that scan_in reaches nothing"

@@ -2,23 +2,39 @@
 
 source [file join [file dirname [info script]] query.tcl]
 
-# A flop whose D comes from a flop of another clock is the first stage
-# of a synchronizer, which must never end a chain
+# A flop whose D cone reaches a flop of another clock within a few cells is
+# taken as the first stage of a synchronizer, which must never end a chain.
+# The cone is followed through any cell, since a synchronous reset puts a
+# gate in front of a synchronizer's first stage.
 proc starts_crossing { inst domain } {
-  set net [input_net $inst D]
-  for { set depth 0 } { $depth < 4 && $net ne "NULL" } { incr depth } {
+  set pending [list [list [input_net $inst D] 0]]
+  set seen [dict create]
+  while { [llength $pending] > 0 } {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    if { $net eq "NULL" || [dict exists $seen [$net getId]] } {
+      continue
+    }
+    dict set seen [$net getId] 1
     lassign [net_driver $net] kind driver
     if { $kind ne "cell" } {
-      return 0
+      continue
     }
     set cell [$driver getInst]
     if { [is_flop $cell] } {
-      return [expr {[lindex [clock_source $cell] 0] ne $domain}]
+      if { [lindex [clock_source $cell] 0] ne $domain } {
+        return 1
+      }
+      continue
     }
-    if { ![is_repeater $cell] } {
-      return 0
+    if { $depth >= 4 } {
+      continue
     }
-    set net [input_net $cell A]
+    foreach iterm [$cell getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend pending [list [$iterm getNet] [expr {$depth + 1}]]
+      }
+    }
   }
   return 0
 }
