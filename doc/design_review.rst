@@ -26,7 +26,7 @@ First review
      - Serious
      - The partitions share one netlist. If one partition uses the full 80 ps of internal skew, the eight partition pins must agree within 20 ps. A linear trunk with taps from y = 54 to 404 um differs by about 350 um of wire, about 150 ps at SS. Padding with cells would match one corner only, because ASAP7 has a single RC set.
      - Skew split into 30 ps between partition pins, 50 ps inside a partition and 90 ps over the die. Equal-wire tree from the pin to mid-height, then to sub-roots at the quarter heights and taps at the partitions' mid-heights (Specification, Core clock budget).
-     - Own insertion and skew script over every flop and SRAM clock pin, flat, at SS and FF (``scripts/clock_report.tcl``). The routed top reaches the partition pins in 239.0 to 252.8 ps at SS, 2.8 ps over budget (``runs/bb_hub_route.rst``)
+     - Own insertion and skew script over every flop and SRAM clock pin, flat, at SS and FF (``scripts/clock_report.tcl``). On the layout of commit e3e71a8 the partition pins are reached in 237.9 to 248.6 ps at SS, within 10.7 ps, and pass. The die's skew is 98.7 ps against 90 ps, and a partition's tree 208.5 to 209.8 ps with 51.1 ps of skew against 200 and 50 ps, and these miss (``signoff/pending``)
    * - R3
      - Serious
      - With 30 ps setup and 8 ps hold uncertainty a transmit lane must switch between 42 ps before and 20 ps after its edge, and OCV on about 150 ps of separate path removes 15 ps from each side. With data and clock matched, only 5 ps of setup margin remains.
@@ -61,7 +61,7 @@ First review
      - Minor
      - The banks block M1 to M4 and their supply pins are horizontal M4 stripes. M6 straps are horizontal too and never cross them, so the banks are not connected. A split of 1% and 2% also gave the partition far more drop than its own grid needs.
      - M5 straps over each bank. Drop split as 0.5% in the partition and 2.5% at the top. Bump pitch derived from a drop analysis at the floorplan stage (Specification, Power).
-     - Drop estimate at the floorplan stage, 0.98% with 40 um bumps (``runs/bb_hub_floorplan.rst``). Sign-off grid and IR checks at both levels planned
+     - Drop estimate at the floorplan stage, 0.98% with 40 um bumps (``runs/bb_hub_floorplan.rst``). Sign-off grid and IR checks of both routed levels: 0.33% and 0.35% in the partition, 1.08% and 1.09% at the top fed at the bump sites (``runs/closure.rst``). Pass
    * - R10
      - Minor
      - A receive lane at +120 ps, which the lane budget allows, leaves 50 ps after uncertainty for a flop setup of about 30 ps and OCV of about 30 ps.

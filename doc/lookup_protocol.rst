@@ -191,12 +191,14 @@ The interface leaves the following open. The models take the choices below, and 
 Testbench cases
 ---------------
 
-Each case below comes from a counterexample of the models or of the failing copies described in the next section. The rules that every case checks are observed at the pins of each ``bb_port`` instance and at the banks. For every lane, the testbench keeps a list of the requests seen on ``lkq_valid`` with their ``lkq_addr`` and checks the following.
+Each case below comes from a counterexample of the models or of the failing copies described in the next section. The rules of the exchange, at the pins of each ``bb_port`` instance and at the banks, are the following.
 
 * Each return on ``lkr_valid`` holds the stored word at the address of the oldest open request of that lane, and closes it.
 * The n-th credit pulse of a lane on ``lkq_credit`` is followed by the n-th return of that lane exactly 2 cycles later. The grant cycle g of that lookup is one cycle before its credit.
 * ``lkr_waited`` is 0 exactly when the return comes 4 cycles after its request was on ``lkq_valid``, and otherwise the return is later.
 * The requests seen minus the credit pulses seen stay between 0 and 4, and are 0 whenever the lane is idle.
+
+The models check these rules at every step. The testbench drives and observes only the die's pins and registers, so it checks their outcome: every log record, frame update and transmit packet against the reference model, and ``ROUNDS_DONE``, ``LAT_ROUNDS`` and ``LAT_MAX`` of every port. It does not watch ``lkq_`` and ``lkr_`` inside the die, so a fault that breaks a rule there without changing any outcome at the pins passes the testbench. The Expected column gives the rules and the outcomes together.
 
 .. list-table::
    :header-rows: 1
