@@ -83,10 +83,10 @@ reason = "four-phase request and acknowledge flags, and the core-in-reset flag, 
 
 # Scan is stitched in the layout
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps the flops for scan flops, stitches the top's chains and wires the partitions' chains to the die pins, which the RTL leaves open"
+reason = "the layout swaps the flops for scan flops, stitches the top's chains and wires the partitions' chains to the die pins, which the RTL leaves open; the partitions' scan inputs are held at 0 as the RTL ties them, which the partition's own equivalence check, with scan_en at 0, shows to change nothing"
 
 # Structure
 [[allow]]
