@@ -87,6 +87,14 @@ check-scan-shift:
 	  python3 scripts/scan_shift.py); \
 	exit $$failed
 
+# Shift a pattern through all 20 chains of the die, with the banks filled
+check-scan-shift-hub:
+	@failed=0; \
+	$(call check_session,scan_shift_hub,SCAN_TOP=bb_hub SCAN_NETLIST=$(CHECK_HUB_NETLIST) \
+	  SCAN_PORT_NETLIST=$(CHECK_PORT_NETLIST) SCAN_WORK=$(CHECKS)/scan_hub THREADS=$(THREADS),\
+	  python3 scripts/scan_shift.py); \
+	exit $$failed
+
 # N-well taps of the top's own rows, beside the partitions' own runs
 # The sign-off wells check counts the n-wells inside the partitions' GDS but
 # takes taps only from the top's own cells, so this check stands in for it.
@@ -99,7 +107,7 @@ check-wells:
 	exit $$failed
 
 CHECK_TARGETS := check-clocks check-lanes check-floorplan-figures check-flat-timing check-shift-hold \
-  check-scan-shift check-xcheck check-scan-bank check-wells
+  check-scan-shift check-scan-shift-hub check-xcheck check-scan-bank check-wells
 
 # Every own check, going on past failures
 checks:
@@ -109,4 +117,5 @@ checks:
 	  grep -h '^check ' $(CHECKS)/$$target.log | grep FAIL | sed 's/^/  /' || true; \
 	done; exit $$failed
 
-.PHONY: check-wells checks check-clocks check-lanes check-floorplan-figures check-flat-timing check-shift-hold check-scan-shift
+.PHONY: check-wells checks check-clocks check-lanes check-floorplan-figures check-flat-timing check-shift-hold check-scan-shift \
+  check-scan-shift-hub

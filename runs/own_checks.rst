@@ -54,8 +54,129 @@ The flat die is linked from the top's netlist and the partition netlist, with th
 
 The lane skew at the top follows each die pin through the edge channel's buffers into the partition's capture flops. Before the top is routed, ``check-lanes`` times the partition alone, whose figures hold for every port in R0 and MY, because the mirrored copy has the same cells and wires. The banks under ``test_mode`` are checked at RTL (``check-scan-bank``), because the top has no stitched chains in its layout yet.
 
-Data of this run
-----------------
+Run on the layouts of commit e3e71a8
+------------------------------------
+
+``make checks THREADS=3`` ran on the layouts built at commit e3e71a8 (the partition from its netlist, the top from placement), in ``build/`` itself, with the stitched chains of both levels and the die-level scan shift (``check-scan-shift-hub``, which builds the die's netlists with both levels' cells and shifts all 20 chains). Every target ran to its end. The section after this one records the first run, on the layouts of the first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+     - Verdict
+   * - ``core_clk`` insertion, die pin to 70,989 flop and bank clock pins
+     - 494.3 ps
+     - 314.8 ps
+     - 600 ps
+     - Pass
+   * - ``core_clk`` skew over the die
+     - 98.7 ps
+     - 55.3 ps
+     - 90 ps
+     - Fail at SS
+   * - Die pin to each partition pin, and the spread of the eight
+     - 237.9 to 248.6 ps, 10.7 ps
+     - 166.4 to 174.5 ps, 8.0 ps
+     - 250 ps, 30 ps
+     - Pass
+   * - Partition pin to flop, and skew, in every partition
+     - 208.5 to 209.8 ps, 51.1 ps
+     - 123.9 to 124.6 ps, 31.1 ps
+     - 200 ps, 50 ps
+     - Fail at SS
+   * - The same on the partition alone
+     - 221.3 ps, 42.6 ps
+     - 128.8 ps, 24.7 ps
+     - 200 ps, 50 ps
+     - Fail at SS
+   * - 1.05 x (``core_clk`` pin to ``tx_fclk`` pin), worst port (1)
+     - 618.2 ps
+     - 387.0 ps
+     - 700 ps
+     - Pass
+   * - ``rx_fclk`` insertion, worst port
+     - 96.3 ps
+     - 56.2 ps
+     - 250 ps
+     - Pass
+   * - Receive data minus clock, 144 capture flops
+     - -32.7 to -2.6 ps
+     - -53.2 to +1.6 ps
+     - -80 to +120 ps
+     - Pass
+   * - Transmit switching against the forwarded edge, 72 lanes
+     - -7.5 to -4.2 ps
+     - -14.1 to -7.1 ps
+     - within 50 ps
+     - Pass
+   * - Flat ``func``, worst setup and hold between registers
+     - +34.7 ps, +28.1 ps
+     - +416.5 ps, +8.2 ps
+     - 0
+     - Pass
+   * - Flat ``func``, transmit lanes against ``tx_fclk``, setup and hold
+     - +3.8 ps, +6.9 ps
+     - +12.6 ps, +24.2 ps
+     - 0
+     - Pass
+   * - Flat ``shift``, worst setup and hold between registers
+     - +210.1 ps, +28.1 ps
+     - +602.4 ps, +9.5 ps
+     - 0
+     - Pass
+   * - Shift hold with ``scan_en`` and ``test_mode`` free, partition and die
+     - +28.1 ps, +28.1 ps
+     - +8.2 ps, +8.2 ps
+     - 0
+     - Pass
+   * - Scan flops without a clock, partition and die
+     - 0 of 8,623 and 0 of 72,648
+     - 0
+     - 0
+     - Pass
+   * - Scan shift of the partition's two chains
+     - 8,422 and 200 cycles
+     -
+     - their lengths
+     - Pass
+   * - Scan shift of the die's 20 chains, and bank words changed
+     - every chain after its length (8,422, 200, 1,191, 1,191, 1,189 and 93 flops), 0 of 16,384 words
+     -
+     - lengths, 0
+     - Pass
+   * - Partition utilization
+     - 69.2% of 8,174.1 um2
+     -
+     - 62% (60 to 66%)
+     - Fail
+   * - SLVT share, partition and top
+     - 0 of 31,657 and 3,316 of 33,619 (9.9%)
+     -
+     - 25%
+     - Pass
+   * - Widest top channel
+     - 9.75 um, east of ``u_bank2``
+     -
+     - 10 um
+     - Pass
+   * - N-well taps, the top's own n-wells and the partition's
+     - 5,503 of 5,503 and 240 of 240 hold a tap
+     -
+     - all
+     - Pass
+   * - Unknown control outputs after reset, RTL and with the partition netlist
+     - 0 cycles
+     -
+     - 0
+     - Pass
+
+The top's clock nets now carry names of their own, so the SPEF is read whole and the trunk's wire is in every die figure. The flat lane check was seen to fail on the first layout with matched lane buffers, which put the west ports' buffers on the east edge (-189.1 ps setup and -237.9 ps hold at SS, ``build/checks_bad/``). The wells check was seen to fail on the partition's GDS with its taps left out (240 of 240 n-wells without a tap). The die-level scan shift's failure on a bad input is recorded with its script below.
+
+Data of the first run
+---------------------
 
 The layouts were copied to ``build/checks/snap/`` before the checks, because both flows were being run again meanwhile. The partition is the routed ``6_final`` of ``bb_port``, and the top is the routed ``6_final`` of ``bb_hub``, each with its netlist, SPEF and DEF. ``make checks`` was given them as ``CHECK_PORT_NETLIST``, ``CHECK_PORT_SPEF``, ``CHECK_PORT_DEF``, ``CHECK_HUB_NETLIST``, ``CHECK_HUB_SPEF``, ``CHECK_HUB_DEF`` and ``PORT_LEF``. A partition session of the timer took about 30 s, a flat session of the die 3 to 4 minutes, the scan shift 4.5 minutes (most of it the build) and each four-state run a few seconds.
 
