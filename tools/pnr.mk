@@ -10,7 +10,8 @@ BB_PORT_SDC ?= constraints/bb_port.sdc
 BB_PORT_CONFIG ?= flow/bb_port/config.mk
 BB_PORT_WORK := $(abspath $(BUILD)/bb_port/flow)
 BB_PORT_RESULTS := $(BB_PORT_WORK)/results/asap7/bb_port/base
-BB_PORT_CTS_SETTINGS := flow/bb_port/cts_post.tcl flow/bb_port/transmit.tcl flow/bb_port/parasitics.tcl
+BB_PORT_CTS_SETTINGS := flow/bb_port/cts_post.tcl flow/bb_port/transmit.tcl flow/bb_port/parasitics.tcl \
+  flow/common/clock_vt.tcl
 BB_PORT_ROUTE_SETTINGS := flow/bb_port/route_post.tcl
 BB_PORT_SETTINGS := $(BB_PORT_CONFIG) $(filter-out $(BB_PORT_CTS_SETTINGS) $(BB_PORT_ROUTE_SETTINGS),$(wildcard flow/bb_port/*.tcl)) \
   flow/common/query.tcl flow/common/scan.tcl flow/common/scan_swap.tcl
