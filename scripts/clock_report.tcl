@@ -61,6 +61,25 @@ if { [dict size $core] == 0 || [dict size $core] < [llength $core_sinks] } {
 lassign [spread $core] core_low core_high
 puts [format "core_clk: %d sinks, insertion %.1f to %.1f ps" [dict size $core] $core_low $core_high]
 
+# Late arrivals by group of sinks, to show what sets the skew
+proc group_line { name latencies } {
+  if { [dict size $latencies] == 0 } {
+    return
+  }
+  set late [lmap value [dict values $latencies] { lindex $value 1 }]
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$late]] / [llength $late]}]
+  puts [format "  %-22s %6d sinks, late %.1f to %.1f ps, mean %.1f ps" $name [llength $late] \
+    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] $mean]
+}
+if { $top eq "bb_port" } {
+  group_line "all sinks" $core
+} else {
+  group_line "partition sinks" [dict filter $core key "u_port*"]
+  group_line "bank clock pins" [dict filter $core script { name value } { string match *u_bank*/clk $name }]
+  group_line "top registers" [dict filter $core script { name value } \
+    { expr {![string match u_port* $name] && ![string match *u_bank*/clk $name]} }]
+}
+
 if { $top eq "bb_port" } {
 
   # Partition pin to flop

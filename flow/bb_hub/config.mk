@@ -52,9 +52,12 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HUB_FLOW)write_placement.tcl
 
 # Clock tree
 # The trunk, taps and local roots are placed by trunk.tcl, and the tree builder then works below the
-# local roots and on apb_clk only. HUB_PORT_INSERTION is the partition's mean core_clk insertion at SS
-# (183.7 to 241.3 ps at its global route), which the local trees are padded to follow in steps of
-# one pad buffer (about 25 ps at SS).
+# local roots and on apb_clk only. HUB_PORT_INSERTION is where the top's registers should sit behind
+# the partition pins at SS, in the flow's derated figures: the routed partitions' mean insertion in the
+# die (156.6 ps without derates, make check-clocks at the layout of the partition's SLVT tree, so
+# about 164 ps derated) less 5 ps, which keeps the banks, clocked one buffer after the registers,
+# nearer the partitions' earliest flops. The local trees are padded to follow it in steps of one pad
+# buffer (about 25 ps at SS); they are never made faster than they are built.
 export PRE_CTS_TCL = $(HUB_FLOW)trunk.tcl
 export POST_CTS_TCL = $(HUB_FLOW)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -72,7 +75,7 @@ export HUB_LANE_OFFSET = 1.0
 export HUB_PAD_CELL = BUFx4_ASAP7_75t_L
 export HUB_PAD_STEP = 25
 export HUB_PAD_MAX = 16
-export HUB_PORT_INSERTION = 212
+export HUB_PORT_INSERTION = 159
 export HUB_PIN_INSERTION_MAX = 250
 export HUB_PIN_SPREAD_MAX = 30
 

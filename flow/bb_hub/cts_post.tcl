@@ -74,6 +74,14 @@ foreach name $::hub_bank_clock_pins {
   puts [format "Bank clock %s beside %s, %.1f um away" $name [$leaf getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# Faster flavors on the local trees and the bank clock buffers, so that the top's registers can sit
+# with the partitions' SLVT trees: with LVT repeaters the unpadded local trees came 31 to 34 ps
+# later than the partitions' mean arrival. The trunk and taps stay LVT.
+source [file join [file dirname [info script]] ../common/clock_vt.tcl]
+foreach side {north south} {
+  speed_up_clock_tree clk_local_$side
+}
+
 # Read the constraints again, so that port delays count from the mean arrival of the tree
 set ::clock_tree_built 1
 read_sdc $::env(HUB_SDC_FILE)

@@ -10,7 +10,11 @@ export PLATFORM = asap7
 # Inputs
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/bb_port.sdc
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT = LVT RVT SLVT
+# SLVT cells serve the core_clk tree alone (flow/common/clock_vt.tcl), so the
+# repairs may not use them. The platform sets this list after the design's
+# settings, so the line overrides it; the first four patterns are the platform's.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL
 
 # Corners
 # Hold is repaired with 10 ps kept back. A margin of 35 ps added some 13,000
@@ -51,8 +55,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree
 # Port budgets follow the tree, so timing is repaired in POST_CTS_TCL only
 # after the constraints are read again against the built tree.
-# The tree is built from LVT buffers alone, because RVT buffers in it took
-# the insertion at SS past the 200 ps that the partition is given.
+# The tree is built from LVT buffers, and cts_post.tcl then turns its
+# repeaters into SLVT and its clock gates into LVT: with LVT repeaters and
+# the RTL's RVT gates the routed tree read 221.3 ps at SS, against the 200 ps
+# that the partition is given.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(BB_PORT_CTS_LIMITS) \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

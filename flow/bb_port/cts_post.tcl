@@ -1,5 +1,10 @@
 # After the clock tree
 
+# Faster flavors on the core_clk tree, ahead of the transmit leaf, whose
+# driver then is SLVT as well
+source [file join [file dirname [info script]] ../common/clock_vt.tcl]
+speed_up_clock_tree core_clk
+
 # Match the transmit chains on the built tree
 source [file join [file dirname [info script]] transmit.tcl]
 

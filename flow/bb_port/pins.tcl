@@ -1,5 +1,9 @@
 # Port partition pins
 
+# The floorplan's timing repair runs next and reads no cell bar of its own:
+# keep it to the cells that the settings allow (DONT_USE_CELLS in config.mk)
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
