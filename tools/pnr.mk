@@ -40,9 +40,14 @@ $(BB_PORT_RESULTS)/1_2_yosys.sdc: $(BB_PORT_SDC)
 $(BB_PORT_RESULTS)/settings.stamp: $(BB_PORT_SETTINGS) $(BB_PORT_NETLIST) $(BB_PORT_SDC)
 	mkdir -p $(@D)
 	rm -f $(BB_PORT_RESULTS)/1_synth.* $(BB_PORT_RESULTS)/2_* $(BB_PORT_RESULTS)/3_*
+	rm -f $(BB_PORT_WORK)/objects/asap7/bb_port/base/klayout.lyt
 	touch $@
 
 BB_PORT_INPUTS := $(BB_PORT_RESULTS)/1_2_yosys.v $(BB_PORT_RESULTS)/1_2_yosys.sdc $(BB_PORT_RESULTS)/settings.stamp
+
+# The GDS merge reads its LEF list from a layer file that the flow writes
+# once, so a new setting removes it too: a stale one drops the cells of a
+# newly allowed threshold voltage from the GDS.
 
 # Start again from the placement or the clock tree when a later hook changes
 $(BB_PORT_RESULTS)/cts.stamp: $(BB_PORT_CTS_SETTINGS) $(BB_PORT_RESULTS)/settings.stamp
