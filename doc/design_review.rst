@@ -26,7 +26,7 @@ First review
      - Serious
      - The partitions share one netlist. If one partition uses the full 80 ps of internal skew, the eight partition pins must agree within 20 ps. A linear trunk with taps from y = 54 to 404 um differs by about 350 um of wire, about 150 ps at SS. Padding with cells would match one corner only, because ASAP7 has a single RC set.
      - Skew split into 30 ps between partition pins, 50 ps inside a partition and 90 ps over the die. Equal-wire tree from the pin to mid-height, then to sub-roots at the quarter heights and taps at the partitions' mid-heights (Specification, Core clock budget).
-     - Own insertion and skew script over every flop and SRAM clock pin, flat, at SS and FF (``scripts/clock_report.tcl``). On the layout of commit e3e71a8 the partition pins are reached in 237.9 to 248.6 ps at SS, within 10.7 ps, and pass. The die's skew is 98.7 ps against 90 ps, and a partition's tree 208.5 to 209.8 ps with 51.1 ps of skew against 200 and 50 ps, and these miss (``signoff/pending``)
+     - Own insertion and skew script over every flop and SRAM clock pin, flat, at SS and FF (``scripts/clock_report.tcl``). On the layout of commit e3e71a8 the die's skew was 98.7 ps and a partition's tree 208.5 to 209.8 ps with 51.1 ps of skew, which missed. With SLVT tree repeaters and LVT clock gates (commit ea4b61c) the partition pins are reached in 237.3 to 242.1 ps at SS, within 4.9 ps, a partition's tree takes 168.4 to 169.2 ps with 40.2 ps of skew, and the die's skew is 69.3 ps, and all pass (``runs/own_checks.rst``)
    * - R3
      - Serious
      - With 30 ps setup and 8 ps hold uncertainty a transmit lane must switch between 42 ps before and 20 ps after its edge, and OCV on about 150 ps of separate path removes 15 ps from each side. With data and clock matched, only 5 ps of setup margin remains.

@@ -88,7 +88,7 @@ Top
 
 Every bank holds the same X and Z tables, so a lookup can be served by any free bank of its side. West ports (0 to 3) use banks 0 to 3 and east ports (4 to 7) use banks 4 to 7, and no lookup crosses the die.
 
-SRAMs, clock gates, synchronizers, reset synchronizers and the clock divider stand behind wrappers (``bb_bank``, ``bb_clock_gate``, ``bb_sync``, ``bb_reset_sync``, ``bb_clock_div2``). The RTL instantiates only RVT (``_R``) cells, because the kit's simulation models cover RVT alone.
+SRAMs, clock gates, synchronizers, reset synchronizers and the clock divider stand behind wrappers (``bb_bank``, ``bb_clock_gate``, ``bb_sync``, ``bb_reset_sync``, ``bb_clock_div2``). The RTL instantiates only RVT (``_R``) cells, because the kit's simulation models cover RVT alone. The layout turns the clock gates into their LVT twins, which have the same function (Core clock budget).
 
 Lookup path
 -----------
@@ -402,6 +402,8 @@ Core clock budget
 The partitions share one netlist, so each partition's internal skew adds to the spread between the partition pins. A partition that used its full 80 ps would leave 20 ps for the spread of eight pins up to 350 um apart. The split above gives the pins 30 ps and the partition 50 ps.
 
 The tree matches the partition pins with equal wire rather than with added cells. The pin at south center feeds a root buffer and a trunk up the spine to the die's mid-height. There it splits into a north and a south branch to sub-roots at the quarter heights, and each sub-root splits to two taps at the mid-heights of the partitions beside it. Each tap drives west and east to two partition pins. With the floorplan below, every partition pin is reached over the same route of about 465 um (229 um of trunk, 114 um to a sub-root, 57 um to a tap and 64 um across the center column). The pins then match at SS and FF alike. Cell padding would match one corner only, because ASAP7 has a single RC set. The strips' flops and the SRAM clock pins hang on local trees from the sub-roots, balanced to the partitions' internal insertion.
+
+The tree builder works with LVT buffers, and the clock gates are the RTL's RVT cells. In the partition that tree took 221 ps at SS, past its 200 ps. Once a tree is built, every repeater below the partition's ``core_clk`` pin and below the top's two local roots is turned into its SLVT twin, and every clock gate into its LVT twin, at the same footprint. These are a few hundred cells, and the logic keeps its RVT and LVT cells, since the partition's repairs may not use SLVT. The trunk and taps stay LVT. The top's registers are then aimed 5 ps ahead of the partitions' mean insertion, so that the SRAM clock pins, one buffer later than the registers, stay near the partitions' earliest flops.
 
 Transmit clock
 ~~~~~~~~~~~~~~

@@ -1,18 +1,35 @@
 name,figure,value
+bb_hub,bench_lat_rounds,60
+bb_hub,bench_lookup_latency,10
+bb_hub,bench_round_cycles,16
+bb_hub,cell_area_um2,4259.37
+bb_hub,core_area_um2,146594
+bb_hub,die_area_um2,146594
+bb_hub,excepted_endpoints,632
+bb_hub,exceptions,24
+bb_hub,hold_slack_ns,-0.029347
+bb_hub,max_delays_ns,1
+bb_hub,multicycles,-1
+bb_hub,period_ns,1
+bb_hub,power_mw,128.054
+bb_hub,setup_slack_ns,-0.032099
+bb_hub,synth_cells,15442
+bb_hub,timed_endpoints,18578
+bb_hub,wire_length_um,899618
 bb_port,bench_lat_rounds,60
 bb_port,bench_lookup_latency,10
 bb_port,bench_round_cycles,16
-bb_port,cell_area_um2,5654.21
+bb_port,cell_area_um2,5628.32
 bb_port,core_area_um2,8174.13
 bb_port,die_area_um2,8594.97
 bb_port,excepted_endpoints,154
 bb_port,exceptions,16
-bb_port,hold_slack_ns,0.006543
+bb_port,hold_slack_ns,0.007146
 bb_port,max_delays_ns,1
 bb_port,multicycles,-1
 bb_port,period_ns,1
-bb_port,power_mw,8.1774
-bb_port,setup_slack_ns,0.003278
+bb_port,power_mw,8.50946
+bb_port,setup_slack_ns,0.004591
 bb_port,synth_cells,26149
 bb_port,timed_endpoints,35002
-bb_port,wire_length_um,165136
+bb_port,wire_length_um,163197
