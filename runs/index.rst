@@ -87,5 +87,50 @@ Each row is a run that decided something. Slack is at SS (0.63 V, 100 C) with 5%
      - 
      - 
      - 
+   * - ``bb_port`` trial ``exp/port_v2``, whole sign-off (closure.rst)
+     - Working tree before 72284df: 10 ps hold margin, M5 straps at 5.4 um
+     - GDS, sign-off: every check but record passes
+     - +5.5 (flow report, before the SPEF fix)
+     - 0
+     - +1.5 (flow report)
+     - 0
+     - 0 router violations, DRC pass
+     - 69.7% of the core after global route
+   * - ``bb_hub`` trials ``exp/hub_v4b`` and ``exp/hub_v4`` (closure.rst)
+     - Working tree before 2839308
+     - GDS
+     - ``core_clk`` -122.8 at global route without SLVT; +38.7 after routing with SLVT and a 20 ps margin
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Both levels rebuilt, whole sign-off of each (closure.rst)
+     - Commit e3e71a8
+     - GDS, sign-off: ``bb_port`` passes every check; ``bb_hub`` open on the ``tool:`` items and levels
+     - partition +3.3; top met but for the transmit lanes at the die pins, -32.1 by the partition's views and +3.8 flat
+     - 0
+     - partition +6.5; top transmit lanes -29.3 by the views and +6.9 flat
+     - 0
+     - DRC pass at both levels
+     - partition 69.2% of the core
+   * - Clock tree trials, SLVT repeaters and LVT gates (closure.rst, Clock trees)
+     - Netlist of 2e62006, working tree before ea4b61c
+     - GDS of both levels, ``make check-clocks`` and flat timing
+     - flat +45.0 (third trial); -30.5 in the second
+     - 
+     - flat +10.2
+     - 
+     - 
+     - die skew 115.6 and 69.3 ps
+   * - Both levels rebuilt, whole sign-off of each and ``make checks`` (closure.rst, own_checks.rst)
+     - Commits ea4b61c and 8f0db86
+     - GDS, sign-off: ``bb_port`` SIGNOFF PASS; ``bb_hub`` not finished (slack open on the lanes by the views and two shift chain heads)
+     - partition +4.6; flat die +45.0; transmit lanes flat +6.3
+     - 0
+     - partition +7.1; flat die +10.2
+     - 0
+     - DRC pass in the partition; the top's drc not reached
+     - partition 68.9% of the core
 
 The transmit lanes miss with ideal clocks because the forwarded clock's edge then leaves out the divider flop and its buffer, while the lanes count their launch flops' full output chain. They are judged from the clock tree on, where the routed partition meets them at both corners.

@@ -54,6 +54,127 @@ The flat die is linked from the top's netlist and the partition netlist, with th
 
 The lane skew at the top follows each die pin through the edge channel's buffers into the partition's capture flops. Before the top is routed, ``check-lanes`` times the partition alone, whose figures hold for every port in R0 and MY, because the mirrored copy has the same cells and wires. The banks under ``test_mode`` are checked at RTL (``check-scan-bank``), because the top has no stitched chains in its layout yet.
 
+Run on the layouts of commit ea4b61c
+------------------------------------
+
+``make checks THREADS=4`` ran in ``build/`` on the layouts built at commit ea4b61c, with the partition's GDS written again at commit 8f0db86 (its layer file; the DEF, netlist and SPEF are unchanged). The build folder had started empty that day. The section after this one records the run on the layouts of commit e3e71a8, and the one after that the first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+     - Verdict
+   * - ``core_clk`` insertion, die pin to 70,989 flop and bank clock pins
+     - 434.7 ps
+     - 288.7 ps
+     - 600 ps
+     - Pass
+   * - ``core_clk`` skew over the die
+     - 69.3 ps
+     - 43.5 ps
+     - 90 ps
+     - Pass
+   * - Late arrivals: partition flops, top registers, bank clock pins
+     - 385.6 to 411.1, 386.4 to 414.6, 429.7 to 434.7 ps
+     - 260.3 to 280.2, 253.0 to 283.9, 281.4 to 288.7 ps
+     - 
+     - 
+   * - Die pin to each partition pin, and the spread of the eight
+     - 237.3 to 242.1 ps, 4.9 ps
+     - 165.7 to 169.2 ps, 3.5 ps
+     - 250 ps, 30 ps
+     - Pass
+   * - Partition pin to flop, and skew, in every partition
+     - 168.4 to 169.2 ps, 40.2 ps
+     - 110.7 to 111.2 ps, 28.6 ps
+     - 200 ps, 50 ps
+     - Pass
+   * - The same on the partition alone
+     - 180.7 ps, 31.9 ps
+     - 115.8 ps, 22.4 ps
+     - 200 ps, 50 ps
+     - Pass
+   * - 1.05 x (``core_clk`` pin to ``tx_fclk`` pin), worst port (1)
+     - 565.6 ps
+     - 365.1 ps
+     - 700 ps
+     - Pass
+   * - ``rx_fclk`` insertion, worst port
+     - 90.6 ps
+     - 53.8 ps
+     - 250 ps
+     - Pass
+   * - Receive data minus clock, 144 capture flops
+     - -41.9 to +10.9 ps
+     - -28.5 to -0.3 ps
+     - -80 to +120 ps
+     - Pass
+   * - Transmit switching against the forwarded edge, 72 lanes
+     - -14.3 to -9.1 ps
+     - -7.8 to -5.0 ps
+     - within 50 ps
+     - Pass
+   * - Flat ``func``, worst setup and hold between registers
+     - +45.0 ps, +28.9 ps
+     - +438.7 ps, +10.2 ps
+     - 0
+     - Pass
+   * - Flat ``func``, transmit lanes against ``tx_fclk``, setup and hold
+     - +6.3 ps, +7.3 ps
+     - +13.3 ps, +23.8 ps
+     - 0
+     - Pass
+   * - Flat ``shift``, worst setup and hold between registers
+     - +141.8 ps, +28.9 ps
+     - +568.4 ps, +11.0 ps
+     - 0
+     - Pass
+   * - Partition utilization
+     - 68.9% of 8,174.1 um2
+     -
+     - 62% (60 to 66%)
+     - Fail
+   * - SLVT share, partition and top
+     - 674 of 31,148 (2.2%) and 3,862 of 32,651 (11.8%)
+     -
+     - 25%
+     - Pass
+   * - Widest top channel
+     - 9.75 um, east of ``u_bank2``
+     -
+     - 10 um
+     - Pass
+   * - Shift hold with ``scan_en`` and ``test_mode`` free, partition and die
+     - +28.9 ps, +28.9 ps
+     - +9.4 ps, +10.2 ps
+     - 0
+     - Pass
+   * - Scan flops without a clock, partition and die
+     - 0 of 8,623 and 0 of 72,648
+     - 0
+     - 0
+     - Pass
+   * - Scan shift of the partition's two chains
+     - both give the pattern after their length
+     -
+     - their lengths
+     - Pass
+   * - Scan shift of the die's 20 chains, and bank words changed
+     - every chain gives its pattern after its length, 0 of 16,384 words
+     -
+     - lengths, 0
+     - Pass
+   * - N-well taps (``check-wells``), unknown control outputs after reset (``check-xcheck``), banks under scan (``check-scan-bank``)
+     - 5,503 of the top's own n-wells tapped; the rest pass
+     -
+     -
+     - Pass
+
+Every target ran to its end; ``make checks`` exited 2, on the utilization alone.
+
 Run on the layouts of commit e3e71a8
 ------------------------------------
 
@@ -173,7 +294,7 @@ Run on the layouts of commit e3e71a8
      - 0
      - Pass
 
-The top's clock nets now carry names of their own, so the SPEF is read whole and the trunk's wire is in every die figure. The flat lane check was seen to fail on the first layout with matched lane buffers, which put the west ports' buffers on the east edge (-189.1 ps setup and -237.9 ps hold at SS, ``build/checks_bad/``). The wells check was seen to fail on the partition's GDS with its taps left out (240 of 240 n-wells without a tap). The die-level scan shift's failure on a bad input is recorded with its script below.
+The top's clock nets now carry names of their own, so the SPEF is read whole and the trunk's wire is in every die figure. The flat lane check was seen to fail on the first layout with matched lane buffers, which put the west ports' buffers on the east edge (-189.1 ps setup and -237.9 ps hold at SS, ``build/checks_bad/``). The wells check was seen to fail on the partition's GDS with its taps left out (240 of 240 n-wells without a tap). The die-level scan shift was seen to fail on copies of the top's netlist made bad on purpose (``build/scan_helper/bad/``): a flop of chain 16 moved to ``apb_clk`` (``chain 16 changes clock``), an SI given a second load (``chain 16 forks into 2 scan inputs``), two SI nets swapped (``chain 16 breaks after 1641 steps``), a scan flop left off every chain (``1 scan flops of the top on no chain``), and, in a full run, ``test_mode`` held at 0 behind its pin buffer with one SE of chain 16 tied low, where chain 16 lost its pattern, the other 19 passed and shifting changed 808 to 861 words of every bank.
 
 Data of the first run
 ---------------------

@@ -1,7 +1,7 @@
 Whole sign-off runs
 ===================
 
-Each level was run whole with ``signoff run signoff/NAME.toml -j 4``, the partition first. Neither level is signed off. ``signoff/pending`` lists every item that is still open, with its figure.
+Each level was run whole with ``signoff run signoff/NAME.toml -j 4``, the partition first. ``signoff/pending`` lists every item that is still open, with its figure. The first two runs of each level are recorded below. The runs on the layouts of commits e3e71a8 and ea4b61c, with ``--record``, are in runs/closure.rst: the partition is signed off there, and the top is open only on items of the sign-off command's own limits.
 
 Partition ``bb_port``
 ---------------------
