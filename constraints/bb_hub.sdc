@@ -116,13 +116,27 @@ if {![info exists ::test_pins_held] || !$::test_pins_held} {
 }
 
 # Bound the chains' die pins where scan_en is free
-# The chains shift only on the 100 MHz test clocks, and the partitions' chains
-# run from the south edge to every partition, which no core period covers. Their
-# paths from scan_in and to scan_out are held to the 6 ns that the tester
+# The chains shift only on the 100 MHz test clocks, so no core period applies.
+# Their paths from scan_in and to scan_out are held to the 6 ns that the tester
 # leaves, as scan_en's are. Sign-off times them in shift at 10 ns.
+#
+# The first flop of each receive chain takes the falling rx_fclk edge, so the
+# tester's 4 ns leave the path from that chain's scan_in 1 ns of the 5 ns half
+# period. The flow times these heads as sign-off's shift mode does.
 if {![info exists ::test_pins_held] || !$::test_pins_held} {
-    set_max_delay 6000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set others {}
+    for {set chain 0} {$chain < 20} {incr chain} {
+        if {$chain >= 16 || $chain % 2 == 0} {
+            lappend others "scan_in\[$chain\]"
+        }
+    }
+    set_max_delay 6000 -ignore_clock_latency -from [get_ports $others]
     set_max_delay 6000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    for {set port 0} {$port < 8} {incr port} {
+        set head [get_ports "scan_in\[[expr {2 * $port + 1}]\]"]
+        set_input_delay {*}[at_mean_arrival rx_fclk_$port] -max 4000 $head
+        set_max_delay 5000 -ignore_clock_latency -from $head
+    }
 }
 
 # Bound the resets

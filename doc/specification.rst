@@ -702,7 +702,9 @@ There are 20 chains (``SCAN_CHAINS``), numbered as in Interface, Die pins. Each 
      - ``apb_clk``
      - ``apb_clk`` flops of the top
 
-The layout stitches the chains after global placement, in snake order by rows. The top's ``core_clk`` flops are split by position into three parts of equal length, west to east, for chains 16 to 18. Each die scan pin has a buffer beside it that timing repair keeps, and the partitions' chains run from these buffers to the partition pins and back.
+The layout stitches the chains after global placement, in snake order by rows. The top's ``core_clk`` flops are split by position into three parts of equal length, west to east, for chains 16 to 18. Each die scan pin has a buffer beside it that timing repair keeps. The four pins of port i's two chains stand on the die edge beside partition i, in the stack gap below its link pins, so that a chain's test wires cross only that gap and the side channel to the partition's pins. The pins of chains 16 to 18 stand beside ``core_clk`` at the south center, and those of chain 19 in the APB group beside ``apb_clk``.
+
+The head of each receive chain takes the falling ``rx_fclk`` edge. In ``shift`` the tester's 4 ns then leave the path from ``scan_in[2i+1]`` to the partition 1 ns of the 5 ns half period, so the flow's constraints bound these pins to the half period as the sign-off mode does. Every other scan pin is bounded to the 6 ns that the tester leaves.
 
 The falling-edge capture flops stand at the head of the receive chain, ahead of the rising-edge flops, so that each shift clock moves every bit by one place. No chain ends on the first stage of a synchronizer. The asynchronous stages of ``bb_reset_sync`` are not scan flops, because no ASAP7 scan flop has an asynchronous reset. ASAP7's scan flop has only an inverted output, so bits invert from flop to flop along a chain.
 

@@ -15,6 +15,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
 read_lef $platform/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/fakeram7_2048x39.lef
 read_lef $::env(PORT_LEF)
 read_def $::env(HUB_DEF)
@@ -157,9 +158,11 @@ foreach a $boxes name_a [concat $ports $banks] {
 verdict channels [expr {[llength $wide] == 0}] \
   "widest [expr {$widest / double($dbu)}] um; over 10 um: $wide"
 
-# Die pins: board i on its side in board order, APB and log north, clock, reset and test south
+# Die pins: board i and its chains on its side in board order, APB, log and chain 19 north,
+# clock, reset and the top's other test pins south
 set wrong {}
 set board_y {}
+set scan_y {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { [$bterm getSigType] in {POWER GROUND} } {
@@ -179,7 +182,11 @@ foreach bterm [$block getBTerms] {
     set board [expr {$kind == "d" ? $bit / 8 : $bit}]
     set expected [expr {$board < 4 ? "west" : "east"}]
     dict lappend board_y $board $y
-  } elseif { [regexp {^(apb_|log_)} $name] } {
+  } elseif { [regexp {^scan_(in|out)\[(\d+)\]$} $name -> dir chain] && $chain < 16 } {
+    set board [expr {$chain / 2}]
+    set expected [expr {$board < 4 ? "west" : "east"}]
+    dict lappend scan_y $board $y
+  } elseif { [regexp {^(apb_|log_)} $name] || $name in {scan_in[19] scan_out[19]} } {
     set expected north
   } elseif { [regexp {^(core_clk|core_rst_n|scan_|test_mode)} $name] } {
     set expected south
@@ -197,6 +204,23 @@ for {set board 0} {$board < 8} {incr board} {
   if { $board % 4 != 3 && [dict exists $board_y $board] && [dict exists $board_y [expr {$board + 1}]]
        && [tcl::mathfunc::min {*}[dict get $board_y $board]] < [tcl::mathfunc::max {*}[dict get $board_y [expr {$board + 1}]]] } {
     lappend wrong "board $board not north of board [expr {$board + 1}]"
+  }
+}
+
+# Each partition's chain pins lie below its link pins and above the next partition's
+for {set board 0} {$board < 8} {incr board} {
+  if { ![dict exists $scan_y $board] || [llength [dict get $scan_y $board]] != 4 } {
+    lappend wrong "board $board has not four chain pins on its side"
+    continue
+  }
+  set top [tcl::mathfunc::max {*}[dict get $scan_y $board]]
+  set bottom [tcl::mathfunc::min {*}[dict get $scan_y $board]]
+  if { ![dict exists $board_y $board] || $top > [tcl::mathfunc::min {*}[dict get $board_y $board]] } {
+    lappend wrong "board $board chain pins not below its link pins"
+  }
+  if { $board % 4 != 3 && [dict exists $board_y [expr {$board + 1}]]
+       && $bottom < [tcl::mathfunc::max {*}[dict get $board_y [expr {$board + 1}]]] } {
+    lappend wrong "board $board chain pins not above board [expr {$board + 1}]"
   }
 }
 verdict pin_sides [expr {[llength $wrong] == 0 && [dict size $board_y] == 8}] \

@@ -1,5 +1,7 @@
 # Die pins by side
 
+source [file join [file dirname [info script]] plan.tcl]
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_w [ord::dbu_to_microns [$die xMax]]
@@ -28,6 +30,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Put each partition's chain pins in the stack gap below it, after its link pins
+# A chain's die pins sit beside the partition that holds it, so that the receive
+# chain's head, which takes the falling rx_fclk edge, is reached across the gap
+# and the side channel, never across the die.
+set pitch 0.384
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "bb_port" } {
+    continue
+  }
+  regexp {u_port(\d+)} [$inst getName] -> port
+  set west [expr {[$inst getOrient] == "R0"}]
+  set x [expr {$west ? 0 : $die_w}]
+  set gap_y [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - $::hub_stack_gap / 2.0}]
+  set names [list "scan_in\[[expr {2 * $port}]\]" "scan_out\[[expr {2 * $port}]\]" \
+    "scan_in\[[expr {2 * $port + 1}]\]" "scan_out\[[expr {2 * $port + 1}]\]"]
+  set y [expr {$gap_y + 1.5 * $pitch}]
+  foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list $x $y] -force_to_die_boundary
+    lappend placed $name
+    set y [expr {$y - $pitch}]
+  }
+}
+
 # Spread a group of pins along the north or south edge, centred on x
 proc hub_place_row { names edge centre } {
   set block [ord::get_db_block]
@@ -41,6 +66,7 @@ proc hub_place_row { names edge centre } {
 }
 
 # Sort the other pins into the APB and log group (north) and the clock, reset and test group (south)
+# Chain 19 holds the apb_clk flops, so its pins join the APB group.
 set apb {}
 set log {}
 set south {}
@@ -50,7 +76,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   switch -regexp -- $name {
-    {^apb_} { lappend apb $name }
+    {^apb_|^scan_(in|out)\[19\]$} { lappend apb $name }
     {^log_} { lappend log $name }
     {^(core_clk|core_rst_n|scan_|test_mode)} { lappend south $name }
     default { utl::error FLW 3 "die pin $name has no side in the floorplan" }
