@@ -718,6 +718,8 @@ Partition
 
 A partition of 25,000 cells with scan flops is about 3,600 um2 of cells (estimate). At 62% utilization it needs 3,600 / 0.62 = 5,806 um2. As a 2:1 rectangle that is 53.9 x 107.8 um, rounded to 54 x 108 um with the long side vertical. That is 400 rows of 0.27 um and 1,000 sites of 0.054 um. These are first estimates and are recomputed from the first synthesis run's cell area.
 
+Utilization is defined at the floorplan, as the flow sizes the outline from it. It is the area of the synthesized cells, with every flop counted as its scan twin, over the core. The outline is fixed at 62% by that measure, because the die's cost is set by its outline. Timing repair, the clock tree and hold buffers then add cells inside the same outline, so the routed density is higher and is reported beside it without a limit. The partition's outline of 65.232 x 131.760 um holds 5,091.5 um2 of such cells in an 8,174.1 um2 core, which is 62.3%.
+
 Die
 ~~~
 
@@ -937,7 +939,7 @@ Sizing
      - M1 to M6 in a partition, M1 to M7 at the top
      - Target
    * - Partition utilization
-     - 62%
+     - 62% of the core by the synthesized cells with scan flops, routed density reported without a limit
      - Target
    * - Top channels
      - At most 10 um wide

@@ -56,9 +56,14 @@ check-lanes:
 	done; exit $$failed
 
 # Utilization, channels and SLVT share
+# The partition's utilization is its outline's, by the synthesized cells with
+# scan flops, on the core of its routed DEF
 check-floorplan-figures:
 	@failed=0; \
-	$(call check_session,floorplan_bb_port,CHECK_TOP=bb_port CHECK_DEF=$(CHECK_PORT_DEF),\
+	$(call check_session,outline_bb_port,CHECK_TOP=bb_port CHECK_STAGE=outline CHECK_DEF=$(CHECK_PORT_DEF) \
+	  CHECK_NETLIST=$(BB_PORT_NETLIST),\
+	  $(CHECK_LAYOUT) scripts/floorplan_figures.tcl); \
+	$(call check_session,floorplan_bb_port,CHECK_TOP=bb_port CHECK_STAGE=routed CHECK_DEF=$(CHECK_PORT_DEF),\
 	  $(CHECK_LAYOUT) scripts/floorplan_figures.tcl); \
 	$(call check_session,floorplan_bb_hub,CHECK_TOP=bb_hub CHECK_DEF=$(CHECK_HUB_DEF) PORT_LEF=$(PORT_LEF),\
 	  $(CHECK_LAYOUT) scripts/floorplan_figures.tcl); \
@@ -110,9 +115,21 @@ CHECK_TARGETS := check-clocks check-lanes check-floorplan-figures check-flat-tim
   check-scan-shift check-scan-shift-hub check-xcheck check-scan-bank check-wells
 
 # Every own check, going on past failures
+# The checks are independent sessions, so CHECK_JOBS of them run side by side.
+CHECK_JOBS ?= 1
+
+$(CHECKS)/%.verdict: .FORCE
+	@mkdir -p $(CHECKS); rm -f $@
+	@echo "checks: $* started"
+	@$(MAKE) --no-print-directory $* > $(CHECKS)/$*.log 2>&1 && echo pass > $@ || echo FAIL > $@
+	@echo "checks: $* $$(cat $@)"
+
 checks:
-	@mkdir -p $(CHECKS); failed=0; for target in $(CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target > $(CHECKS)/$$target.log 2>&1 && status=pass || { status=FAIL; failed=1; }; \
+	@mkdir -p $(CHECKS); rm -f $(CHECK_TARGETS:%=$(CHECKS)/%.verdict)
+	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(CHECK_TARGETS:%=$(CHECKS)/%.verdict)
+	@failed=0; for target in $(CHECK_TARGETS); do \
+	  status=$$(cat $(CHECKS)/$$target.verdict 2>/dev/null || echo FAIL); \
+	  [ "$$status" = pass ] || { status=FAIL; failed=1; }; \
 	  printf "checks: %-26s %s\n" $$target $$status; \
 	  grep -h '^check ' $(CHECKS)/$$target.log | grep FAIL | sed 's/^/  /' || true; \
 	done; exit $$failed

@@ -15,6 +15,73 @@ if { $top eq "bb_hub" } {
   read_lef [require_file $lef/fakeram7_2048x39.lef]
   read_lef [require_file [require PORT_LEF]]
 }
+
+# Hold the partition's outline to its utilization, set by synthesis and scan alone
+# The flattened synthesis netlist is counted with each flop as its scan twin,
+# as the scan swap after the floorplan makes it, against the core that the
+# rows of the DEF span.
+if { $top eq "bb_port" && [setting CHECK_STAGE ""] eq "outline" } {
+  set handle [open $def]
+  set rows 0
+  while { [gets $handle line] >= 0 && ![string match "COMPONENTS*" $line] } {
+    if { [regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_dbu] } {
+      continue
+    }
+    if { [regexp {^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0} $line -> site x y count step] } {
+      set height ""
+      foreach library [[ord::get_db] getLibs] {
+        set found [$library findSite $site]
+        if { $found ne "NULL" } {
+          set height [$found getHeight]
+        }
+      }
+      if { $height eq "" } {
+        give_up "$def has rows of site $site, which no LEF holds"
+      }
+      set right [expr {$x + $count * $step}]
+      set top_y [expr {$y + $height}]
+      if { $rows == 0 } {
+        lassign [list $x $y $right $top_y] core_x0 core_y0 core_x1 core_y1
+      }
+      lassign [list [expr {min($core_x0, $x)}] [expr {min($core_y0, $y)}] [expr {max($core_x1, $right)}] \
+        [expr {max($core_y1, $top_y)}]] core_x0 core_y0 core_x1 core_y1
+      incr rows
+    }
+  }
+  close $handle
+  if { $rows == 0 || ![info exists def_dbu] } {
+    give_up "$def has no UNITS line or no rows"
+  }
+  set core_um2 [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0) / $def_dbu / $def_dbu}]
+
+  set netlist [require_file [require CHECK_NETLIST]]
+  read_verilog $netlist
+  link_design bb_port
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set synth_area 0.0
+  set synth_cells 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    regsub {^DFF([HL])QNx([123])_} $name {SDF\1x\2_} name
+    set master [$db findMaster $name]
+    if { $master eq "NULL" } {
+      give_up "$netlist uses $name, whose scan twin no LEF holds"
+    }
+    incr synth_cells
+    set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  if { $synth_cells == 0 } {
+    give_up "$netlist holds no standard cells"
+  }
+  set utilization [expr {100.0 * $synth_area / $core_um2}]
+  verdict utilization [expr {$utilization >= 60.0 && $utilization <= 66.0}] \
+    [format "%.1f%% of the %.1f um2 core (%d rows) by %d cells of synthesis with scan flops (%.1f um2), target 62%% (60 to 66%%)" \
+      $utilization $core_um2 $rows $synth_cells $synth_area]
+  finish floorplan_figures
+}
+
 read_def $def
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,20 +115,26 @@ if { $cells == 0 } {
 }
 puts "$cells cells, [llength $physical] taps, fillers and decaps, [llength $blocks] blocks"
 
+if { $top eq "bb_port" } {
+  set stage [require CHECK_STAGE]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set utilization [expr {100.0 * $cell_area / $core_area}]
+  set figure [format "%.1f%% of the %.1f um2 core" $utilization [expr {$core_area / $dbu / $dbu}]]
+
+  if { $stage ne "routed" } {
+    give_up "CHECK_STAGE is '$stage', not outline or routed"
+  }
+
+  # Report the routed density beside it
+  puts "Routed density $figure, with repair, tree and hold buffers (no limit)"
+}
+
 # SLVT share of the cells
 set share [expr {100.0 * $slvt / $cells}]
 verdict slvt_share_$top [expr {$share <= 25.0}] [format "%d of %d cells SLVT, %.1f%%, limit 25%%" $slvt $cells $share]
 
-if { $top eq "bb_port" } {
-
-  # Utilization of the core by cells with a function
-  set core [$block getCoreArea]
-  set core_area [expr {double([$core dx]) * [$core dy]}]
-  set utilization [expr {100.0 * $cell_area / $core_area}]
-  verdict utilization [expr {$utilization >= 60.0 && $utilization <= 66.0}] \
-    [format "%.1f%% of %.1f um2, target 62%% (60 to 66%%)" $utilization [expr {$core_area / $dbu / $dbu}]]
-
-} else {
+if { $top eq "bb_hub" } {
 
   # Widest channel between neighbouring blocks, and from each partition to the die edge
   set die [$block getDieArea]

@@ -46,3 +46,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 62% utilization
+# The synthesized cells with scan flops fill 62% of the core of a 65.232 x
+# 131.760 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 8600
