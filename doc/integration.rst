@@ -69,6 +69,54 @@ The Makefile builds every view from a clean checkout (see the README for its tar
      - SS, FF
      - Offset of every ``rx_`` and ``tx_`` lane against its forwarded clock at the pin
 
+Hand-off folder
+---------------
+
+Once ``make signoff`` has built the layouts, ``make handoff`` writes the views of both levels into the ``handoff`` folder of the build. It first writes the top's abstract and its three timing views from the final database, each corner in a session of its own with the partition's view of the same corner, and then copies every other view from the final layouts. Nothing in the folder is committed. The target fails if any file is missing or empty or if any of the checks below fails.
+
+``MANIFEST`` in the folder lists every file with its sha256 checksum and size, the commit that made it (with a note if the tree had uncommitted changes), the build folder and the sign-off runs. ``CHECKS`` holds the output of the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - File
+     - Taken from
+     - Check
+   * - ``gds/bb_hub.gds``
+     - The top's final GDS, merged with the partition's and the banks'
+     - Its only top cell is ``bb_hub``, which places ``bb_port`` eight times. ``bb_port`` holds as many cells as the partition's final DEF has components, and none of them is empty, so no abstract stands in for the partition. The GDS has the checksum that the top's sign-off report lists, or, where that run wrote no report, is no newer than its start. The partition's GDS must match its own sign-off report in the same way
+   * - ``lef/bb_hub.lef``
+     - The top's final database
+     - Holds ``MACRO bb_hub``
+   * - ``lef/bb_port.lef``
+     - ``make views-bb_port``
+     - Holds ``MACRO bb_port`` and is newer than the partition's final database
+   * - ``lib/bb_hub_ss.lib``, ``_tt``, ``_ff``
+     - The top's final database and SPEF, with the flow constraints less their driving cells and the forwarded clocks, so that ``core_clk`` reaches each ``tx_fclk`` and lane pin as an arc, as in the partition's views
+     - Each names its own library (``bb_hub_ss`` and so on). The model writer leaves out exceptions named by ``-through`` or ``-to``, so an arc that such an exception relaxes (the partitions' receive resets) can be too tight
+   * - ``lib/bb_port_ss.lib``, ``_tt``, ``_ff``
+     - ``make views-bb_port``
+     - Each names its own library and is newer than the partition's final database
+   * - ``netlist/bb_hub.v``, ``netlist/bb_port.v``
+     - The final netlist of each level
+     - Each holds its level's module
+   * - ``spef/bb_hub.spef``, ``spef/bb_port.spef``
+     - The final extraction of each level
+     - Each names its design. The kit's extraction rules hold one RC set, so each file serves SS, TT and FF
+   * - ``constraints/``
+     - ``bb_hub_func.sdc``, ``bb_hub_shift.sdc``, ``bb_port_func.sdc`` and ``bb_port_shift.sdc`` as signed off, and the flow constraints that they source
+     - Copied unchanged. The mode files must have the checksums that their level's sign-off report lists. A sign-off run that wrote no report, such as a run stopped before its end, leaves its level's constraints unchecked. The clock helper that the constraints source from the sign-off command's installation is listed in ``MANIFEST`` with its checksum, not copied
+
+Read the constraints from the ``handoff`` folder, because the mode files source ``constraints/bb_hub.sdc`` and ``constraints/bb_port.sdc`` by a relative path.
+
+Board link lane skew
+--------------------
+
+``make check-lanes`` times the sixteen links on the flat die at SS and at FF, one corner a session, with both levels' final netlists and extracted wires. It fails on any lane outside its budget (Specification, Board link timing) and on any lane or edge whose figure it cannot measure. ``make lane-table`` then writes the table below from its logs, and fails on the same faults. Ports 0 to 3 are placed in R0 and ports 4 to 7 in MY, so the table covers both orientations of the one partition netlist.
+
+.. include:: ../runs/lane_table.rst
+
 Constraints
 -----------
 

@@ -42,17 +42,19 @@ check-clocks:
 	  fi; \
 	done; exit $$failed
 
-# Lane skew of the sixteen links, at the top once it is routed
+# Lane skew of the sixteen links on the routed die, one corner a session
+# Each log names the commit and the build that it was measured from, and the
+# lane table is written from the logs (make lane-table).
+LANE_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+dirty)
 check-lanes:
-	@failed=0; for corner in $(CHECK_CORNERS); do \
-	  if [ -n "$(CHECK_HUB_SPEF)" ]; then \
-	    $(call check_session,lanes_bb_hub_$$corner,$(CHECK_HUB_LEVEL) CHECK_CORNER=$$corner \
-	      CHECK_SDC=constraints/bb_hub.sdc,$(CHECK_STA) scripts/lane_skew.tcl); \
-	  else \
-	    echo "lanes: the top is not routed, so the partition alone stands for both orientations"; \
-	    $(call check_session,lanes_bb_port_$$corner,$(CHECK_PORT_LEVEL) CHECK_CORNER=$$corner \
-	      CHECK_SDC=constraints/bb_port.sdc,$(CHECK_STA) scripts/lane_skew.tcl); \
-	  fi; \
+	@failed=0; \
+	if [ ! -s "$(HUB_RESULTS)/6_final.v" ] || [ -z "$(CHECK_HUB_SPEF)" ]; then \
+	  echo "lanes: FAIL, the top is not routed, so no lane of the die is measured"; exit 1; \
+	fi; \
+	for corner in $(CHECK_CORNERS); do \
+	  $(call check_session,lanes_bb_hub_$$corner,$(CHECK_HUB_LEVEL) CHECK_CORNER=$$corner \
+	    CHECK_SDC=constraints/bb_hub.sdc LANE_COMMIT=$(LANE_COMMIT) LANE_BUILD=$(abspath $(BUILD)),\
+	    $(CHECK_STA) scripts/lane_skew.tcl); \
 	done; exit $$failed
 
 # Utilization, channels and SLVT share
