@@ -104,7 +104,25 @@ route-bb_port: grt-bb_port
 	$(BB_PORT_FLOW) $(BB_PORT_RESULTS)/5_route.odb
 	$(call bb_port_timing,5_route)
 
-final-bb_port: route-bb_port
+# ECO on the routed partition
+# Its result is the fill stage's database, which the final stage reads. The
+# ECO's repairs move no cell that they leave the same size, so that only new
+# and resized cells are legalised. A failed run leaves no database, or the
+# flow would copy the routed one in its place.
+BB_PORT_ECO_SETTINGS := flow/common/eco.tcl $(wildcard flow/bb_port/eco.tcl)
+PNR_ECO_REPAIR_ARGS ?= -skip_cell_moves -skip_placing_again
+
+$(BB_PORT_RESULTS)/6_1_fill.odb: $(BB_PORT_RESULTS)/5_route.odb $(BB_PORT_RESULTS)/5_route.sdc $(BB_PORT_ECO_SETTINGS)
+	rm -f $@ $(BB_PORT_RESULTS)/6_1_fill.sdc
+	$(BB_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SETTINGS=$(abspath $(wildcard flow/bb_port/eco.tcl)) ECO_REPAIR_ARGS='$(PNR_ECO_REPAIR_ARGS)'
+	test -f $@
+
+eco-bb_port: route-bb_port
+	@echo "== bb_port: ECO on the routed database"
+	$(MAKE) --no-print-directory $(BB_PORT_RESULTS)/6_1_fill.odb
+
+final-bb_port: eco-bb_port
 	@echo "== bb_port: final database, DEF, netlist and GDS"
 	$(BB_PORT_FLOW) $(BB_PORT_RESULTS)/6_final.def $(BB_PORT_RESULTS)/6_final.gds
 	$(call bb_port_timing,6_final)
@@ -154,5 +172,5 @@ outline-bb_port: $(BB_PORT_RESULTS)/1_2_yosys.v
 	@echo "== bb_port: outline from the netlist at 62% utilization"
 	$(BB_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/common/outline.tcl) RUN_LOG_NAME_STEM=outline
 
-.PHONY: cts-bb_port grt-bb_port route-bb_port final-bb_port views-bb_port
+.PHONY: cts-bb_port grt-bb_port route-bb_port eco-bb_port final-bb_port views-bb_port
 .PHONY: place-bb_port placed-bb_port check-floorplan-bb_port abstract-bb_port picture-bb_port picture-routed-bb_port outline-bb_port

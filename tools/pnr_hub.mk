@@ -107,12 +107,29 @@ route-bb_hub: hub-inputs
 	$(HUB_ORFS) $(HUB_KEEP_GRT) $(HUB_RESULTS)/5_route.odb $(HUB_RESULTS)/5_route.sdc
 	$(call hub_timing,5_route)
 
+# ECO on the routed top, whose result the final stage reads as its fill
+HUB_ECO_SETTINGS := flow/common/eco.tcl flow/bb_hub/eco.tcl
+
+$(HUB_RESULTS)/6_1_fill.odb: $(HUB_RESULTS)/5_route.odb $(HUB_RESULTS)/5_route.sdc $(HUB_SDC) $(HUB_ECO_SETTINGS) \
+  $(PORT_LIB_SLOW) $(PORT_LIB_FAST)
+	rm -f $@ $(HUB_RESULTS)/6_1_fill.sdc
+	$(HUB_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SETTINGS=$(abspath flow/bb_hub/eco.tcl) ECO_REPAIR_ARGS='$(PNR_ECO_REPAIR_ARGS)'
+	test -f $@
+
+eco-bb_hub: hub-inputs
+	@echo "== bb_hub: ECO on the routed database"
+	$(MAKE) --no-print-directory $(HUB_RESULTS)/6_1_fill.odb
+
 # The GDS merge reads its LEF list from a layer file that the flow writes
 # once, so it is written again: a stale one drops the cells of a newly
 # allowed threshold voltage from the GDS.
-final-bb_hub: hub-inputs
+# The final report is removed with the results, since the flow takes the
+# ECO's database as up to date.
+final-bb_hub: eco-bb_hub
 	@echo "== bb_hub: final database, DEF, netlist and GDS"
-	rm -f $(HUB_RESULTS)/6_* $(HUB_FLOW_DIR)/objects/asap7/bb_hub/base/klayout.lyt
+	rm -f $(HUB_RESULTS)/6_final* $(HUB_RESULTS)/6_1_merged.gds $(HUB_FLOW_DIR)/logs/asap7/bb_hub/base/6_report.log \
+	  $(HUB_FLOW_DIR)/objects/asap7/bb_hub/base/klayout.lyt
 	$(HUB_ORFS) $(HUB_KEEP_ROUTE) $(HUB_RESULTS)/6_final.def $(HUB_RESULTS)/6_final.gds
 	$(call hub_timing,6_final)
 	$(call hub_clocks,6_final)
@@ -124,4 +141,4 @@ picture-routed-bb_hub:
 	  PICTURE_DEF=$(HUB_RESULTS)/6_final.def PICTURE_FILE=$(abspath runs/bb_hub_routed.png)
 
 .PHONY: hub-inputs floorplan-bb_hub place-bb_hub legs-bb_hub drop-bb_hub check-floorplan-bb_hub picture-bb_hub
-.PHONY: cts-bb_hub grt-bb_hub route-bb_hub final-bb_hub picture-routed-bb_hub
+.PHONY: cts-bb_hub grt-bb_hub route-bb_hub eco-bb_hub final-bb_hub picture-routed-bb_hub
