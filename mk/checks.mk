@@ -122,9 +122,9 @@ CHECK_JOBS ?= 1
 
 $(CHECKS)/%.verdict: .FORCE
 	@mkdir -p $(CHECKS); rm -f $@
-	@echo "checks: $* started"
+	@echo "-- $*: started"
 	@$(MAKE) --no-print-directory $* > $(CHECKS)/$*.log 2>&1 && echo pass > $@ || echo FAIL > $@
-	@echo "checks: $* $$(cat $@)"
+	@echo "-- $*: ended, $$(cat $@)"
 
 checks:
 	@mkdir -p $(CHECKS); rm -f $(CHECK_TARGETS:%=$(CHECKS)/%.verdict)
