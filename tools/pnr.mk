@@ -101,7 +101,7 @@ grt-bb_port: cts-bb_port $(BB_PORT_RESULTS)/route.stamp
 
 route-bb_port: grt-bb_port
 	@echo "== bb_port: detailed route and fill"
-	$(BB_PORT_FLOW) $(BB_PORT_RESULTS)/5_route.odb
+	$(BB_PORT_FLOW) $(BB_PORT_RESULTS)/5_route.odb $(BB_PORT_RESULTS)/5_route.sdc
 	$(call bb_port_timing,5_route)
 
 # ECO on the routed partition
