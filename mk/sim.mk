@@ -34,11 +34,13 @@ $(SIM_BUILD)/run.%.log: $(SIM_BUILD)/verilator/bench .FORCE
 	@$< $(SIM_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) > $@ 2>&1 || true
 
 sim: $(SIM_RUNS:%=$(SIM_BUILD)/run.%.log)
-	@failed=0; for run in $(SIM_RUNS); do \
+	@failed=0; total=0; for run in $(SIM_RUNS); do \
 	  log=$(SIM_BUILD)/run.$$run.log; $(SIM_VERDICT); \
 	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+	  if [ -z "$$seconds" ]; then seconds=none; status=FAIL; failed=1; else total=$$(awk "BEGIN { print $$total + $$seconds }"); fi; \
 	  printf "sim: %-12s %-4s %6s s  %s\n" $$run $$status "$$seconds" "$$( (grep '^FIGURE' $$log || true) | tr '\n' ' ')"; \
-	done; exit $$failed
+	done; \
+	printf "sim: all runs %s s of CPU\n" "$$total"; exit $$failed
 
 .FORCE:
 .PHONY: sim .FORCE

@@ -830,6 +830,19 @@ module bb_hub_tb;
     end
   endtask
 
+  // Run apb_clk at 5 ns for table and network loads, and for reads whose position in a packet matters, where the
+  // run allows it. The crossing into core_clk is a four-phase handshake that holds at any ratio, and these steps
+  // judge no APB timing. The reset runs keep 10 ns throughout, so that some run applies the clock's period.
+  bit apb_fast_allowed = 1'b0;
+
+  task automatic fast_apb(bit fast);
+    if (apb_fast_allowed) begin
+      @(posedge apb_clk);
+      apb_period_ns = fast ? 5.0 : 10.0;
+      @(posedge apb_clk);
+    end
+  endtask
+
   // Resets at the minimum length, then the layout, the table and decoding; the first access after reset
   // is judged in the reset runs
   task automatic bring_up(int width, int tag_rows, bit [7:0] nets, int misses [$]);
@@ -839,8 +852,10 @@ module bb_hub_tb;
     wait_until(ready_time() + 100.0);
     apb_read(16'h0000 + HUB_ID, data);
     make_layout(width, tag_rows, nets);
+    fast_apb(1'b1);
     load_networks(-1);
     load_table(misses);
+    fast_apb(1'b0);
     note($sformatf("ID %08h, networks and %0d-bit table loaded in %0d transfers, longest %0d apb_clk cycles", data, width,
                    u_apb.transfers, u_apb.longest));
   endtask
@@ -959,6 +974,12 @@ module bb_hub_tb;
         read_back(random.range(0, 1) * 1024 + random.range(0, 15), random.range(0, 7));
         write_word(2000 + k, 25'(random.next32()), 7'(random.next32()), 39'd0);
       end
+
+      // Stream table writes back to back, as fast as the APB allows, to words no lookup reads
+      note("table write stream");
+      for (int k = 0; k < 8; k++) begin
+        write_word(2008 + k, 25'(random.next32()), 7'(random.next32()), 39'd0);
+      end
     end
     start_sampling();
     wait_boards_idle(8'hFF);
@@ -990,6 +1011,7 @@ module bb_hub_tb;
 
     // Lookups spread over 32 words of each table, with addresses that the newest events decide
     make_layout(5, 1, 8'hFF, 1'b1, 12);
+    fast_apb(1'b1);
     load_networks(-1);
 
     // One word at each address: single-bit errors at X1 to X20 and Z1 to Z19 for the 39 positions, double errors
@@ -1036,6 +1058,7 @@ module bb_hub_tb;
     read_back(1024 + 25, random.range(4, 7));
     read_back(random.range(1, 20), random.range(0, 7));
     read_back(1024 + random.range(13, 23), random.range(0, 7));
+    fast_apb(1'b0);
     note($sformatf("table loaded with corrupted words in %0d transfers", u_apb.transfers));
     decode_all(1'b1);
 
@@ -1258,13 +1281,14 @@ module bb_hub_tb;
   task automatic test_netwrite();
     int misses [$];
     int raced;
+    real t_slots;
     hub_model.done_late_ns = 80.0;
     setup_boards(0.0, 200.0);
     raced = random.range(1, 15);
     misses.push_back(raced);
     bring_up(4, 3, 8'hFF, misses);
     decode_all(1'b1);
-    start_boards(8'hFF, 400, 1'b0);
+    start_boards(8'hFF, 1000, 1'b0);
     #(100ns);
 
     // Refused while decoding, on one port and through the broadcast range
@@ -1274,6 +1298,22 @@ module bb_hub_tb;
     apb_write(net_address(-1, 6, 12), 32'(random.next32()) & 32'h3FFF_FFFF);
     apb_check(net_address(0, 6, 12));
     apb_check(net_address(7, 6, 12));
+
+    // Read back network words of every port while it decodes. A read that reaches a port in the cycle after a
+    // packet's check beat holds the round start for a cycle, so the next beat waits in the elastic buffer and the
+    // beats behind it are read on consecutive cycles. With apb_clk at 5 ns, 16 reads of a port that start 9 cycles
+    // apart (45 ns, 13 cycles on in the 16-cycle packet) meet every cycle of its packet.
+    note("network reads while decoding");
+    fast_apb(1'b1);
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      @(posedge apb_clk);
+      t_slots = now_ns();
+      for (int k = 0; k < 16; k++) begin
+        wait_until(t_slots + 9.0 * apb_period_ns * real'(k + 1) - 0.5 * apb_period_ns);
+        apb_check(net_address(i, random.range(0, 7), random.range(0, HASH_OUT_BITS - 1)));
+      end
+    end
+    fast_apb(1'b0);
 
     // A broadcast that one port takes while the others refuse it
     go_quiet(8'h40);
@@ -1480,6 +1520,7 @@ module bb_hub_tb;
   //--------------------------------------------------------------------------
   // Link reset of one board while the others run, APB reset alone, and both resets together
   task automatic test_link_reset();
+    real t_trials;
     int no_misses [$];
     int board;
     logic [95:0] meas;
@@ -1540,6 +1581,33 @@ module bb_hub_tb;
     check_counters(board);
     check_state(board, 1'b1);
     check_counters(0);
+
+    // Link reset of a board that keeps sending, at its minimum length of two back-to-back writes, with the
+    // packet that follows taken at once. Decoding is off on that port, because a round that meets the link going
+    // down may or may not complete. Trials 23 apb_clk cycles apart fall 6 ns further into the 16 ns packet each
+    // time, so that eight of them meet every even cycle of it.
+    board = (board + random.range(1, 6)) % NUM_PORTS;
+    if (board == 0) begin
+      board = 1;
+    end
+    note($sformatf("link resets of board %0d in mid-traffic", board));
+    go_quiet(8'h01 << board);
+    apb_write(port_address(board, REG_CTRL), 32'd0);
+    end_quiet(8'h01 << board);
+    @(posedge apb_clk);
+    t_trials = now_ns();
+    for (int k = 0; k < 8; k++) begin
+      wait_until(t_trials + 23.0 * apb_period_ns * real'(k + 1) - 0.5 * apb_period_ns);
+      apb_write(16'h0000 + HUB_LINK_RESET, 32'h1 << board);
+      apb_write(16'h0000 + HUB_LINK_RESET, 32'h0);
+    end
+    #(100ns);
+    apb_check(port_address(board, counter_offset(CNT_ROUNDS_RX)));
+    go_quiet(8'h01 << board);
+    apb_write(port_address(board, REG_CTRL), 32'd1);
+    end_quiet(8'h01 << board);
+    #(100ns);
+    check_counters(board);
 
     // Both resets together, in mid-traffic
     note("both resets together in mid-traffic");
@@ -1650,8 +1718,10 @@ module bb_hub_tb;
     // Every output of every network in use, each word with its own taps
     make_layout(6, 7, 8'hFF, 1'b1, 12, 1'b1);
     distinct_taps();
+    fast_apb(1'b1);
     load_networks(-1);
     load_single_errors();
+    fast_apb(1'b0);
     note($sformatf("136 network words and %0d words with single-bit errors loaded in %0d transfers", 2 * SINGLES,
                    u_apb.transfers));
     decode_all(1'b1);
@@ -2377,6 +2447,8 @@ module bb_hub_tb;
     u_apb.trace = $test$plusargs("trace_apb");
     $display("bench: test %s, seed %0d", test_name, seed);
 
+    apb_fast_allowed = (test_name == "workload" || test_name == "aligned" || test_name == "errors" ||
+                  test_name == "netwrite" || test_name == "port0");
     case (test_name)
       "workload": test_workload(1'b0);
       "aligned": test_workload(1'b1);

@@ -785,6 +785,12 @@ package bb_model_pkg;
           if (s.ref_valid && decode_at(port, t_last) != 0) begin
             bench_fatal($sformatf("port %0d: round while its link goes down with decoding on", port));
           end
+
+          // A board that keeps sending gives consecutive rounds, each of which the port may take as its reference
+          if (s.ref_valid) begin
+            s.ref_seq = seq;
+            s.ref_meas = meas;
+          end
           return;
         end
         if (s.pending_maybe != 0 && seq != s.maybe_seq + 16'd1) begin
@@ -1332,22 +1338,38 @@ package bb_model_pkg;
         tx_shown_seq[port] = seq;
       end
 
-      // Branch vector, bit by bit, with the lag of the broadcast
+      // Branch vector, bit by bit, with the lag of the broadcast. Each state is judged once in one pass from the
+      // newest back, which keeps the time of the latest firm state after it.
       for (int q = 0; q < 8; q++) begin
+        logic [3:0] branch_ones;
+        logic [3:0] branch_zeros;
+        bb_port_model source_port;
+        bit firm_after;
+        real t_firm;
         if (!frame_known(q, t0 - 4.0 * core_period_ns - 1.0)) begin
           continue;
         end
-        for (int p = 0; p < 4; p++) begin
-          bit possible;
-          possible = 1'b0;
-          for (int k = 0; k < ports[q].history.size() && !possible; k++) begin
-            logic [3:0] branch;
-            branch = branch_of(ports[q].history[k].frame);
-            if (branch[p] == bits[24 + 4 * q + p] && state_possible(q, k, t0 - 4.0 * core_period_ns - 1.0, t1)) begin
-              possible = 1'b1;
-            end
+        branch_ones = '0;
+        branch_zeros = '0;
+        source_port = ports[q];
+        firm_after = 1'b0;
+        t_firm = 0.0;
+        for (int k = source_port.history.size() - 1; k >= 0; k--) begin
+          bb_state state;
+          logic [3:0] branch;
+          state = source_port.history[k];
+          if (state.t_early <= t1 && (!firm_after || t_firm >= t0 - 4.0 * core_period_ns - 1.0)) begin
+            branch = branch_of(state.frame);
+            branch_ones |= branch;
+            branch_zeros |= ~branch;
           end
-          if (!possible) begin
+          if (!state.optional) begin
+            firm_after = 1'b1;
+            t_firm = state.t_late;
+          end
+        end
+        for (int p = 0; p < 4; p++) begin
+          if (!(bits[24 + 4 * q + p] ? branch_ones[p] : branch_zeros[p])) begin
             bench_error($sformatf("port %0d transmit packet has branch bit %0d of port %0d at %0d", port, p, q,
                                   bits[24 + 4 * q + p]));
           end
