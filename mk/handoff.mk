@@ -151,4 +151,10 @@ lane-table:
 	python3 scripts/lane_table.py --def $(HUB_RESULTS)/6_final.def --out $(LANE_TABLE) \
 	  $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/lanes_bb_hub_$(corner).log)
 
-.PHONY: handoff lane-table
+# Pin map of the die from the top's final DEF
+PIN_MAP ?= runs/pin_map.rst
+PIN_MAP_LAYOUT ?=
+pin-map:
+	python3 scripts/pin_map.py --def $(HUB_RESULTS)/6_final.def --out $(PIN_MAP) $(if $(PIN_MAP_LAYOUT),--layout "$(PIN_MAP_LAYOUT)")
+
+.PHONY: handoff lane-table pin-map
