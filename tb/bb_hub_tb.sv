@@ -832,7 +832,7 @@ module bb_hub_tb;
 
   // Run apb_clk at 5 ns for table and network loads, and for reads whose position in a packet matters, where the
   // run allows it. The crossing into core_clk is a four-phase handshake that holds at any ratio, and these steps
-  // judge no APB timing. The reset runs keep 10 ns throughout, so that some run applies the clock's period.
+  // judge no APB timing. The reset runs and the workload run keep 10 ns throughout.
   bit apb_fast_allowed = 1'b0;
 
   task automatic fast_apb(bit fast);
@@ -2447,8 +2447,9 @@ module bb_hub_tb;
     u_apb.trace = $test$plusargs("trace_apb");
     $display("bench: test %s, seed %0d", test_name, seed);
 
-    apb_fast_allowed = (test_name == "workload" || test_name == "aligned" || test_name == "errors" ||
-                  test_name == "netwrite" || test_name == "port0");
+    // Keep the workload run at the signed-off apb_clk period, because its activity gives the power
+    apb_fast_allowed = (test_name == "aligned" || test_name == "errors" || test_name == "netwrite" ||
+                  test_name == "port0");
     case (test_name)
       "workload": test_workload(1'b0);
       "aligned": test_workload(1'b1);
