@@ -132,5 +132,59 @@ Each row is a run that decided something. Slack is at SS (0.63 V, 100 C) with 5%
      - 0
      - DRC pass in the partition; the top's drc not reached
      - partition 68.9% of the core
+   * - Top rebuilt with each partition's scan pins beside it (handoff_closure.rst, Die scan pins)
+     - Commit d67aa99
+     - GDS, sign-off slack group
+     - ``shift`` +227.8 at SS (chain heads +771.3, were -81.9); ``func`` transmit lanes -19.1 by the views
+     - 
+     - ``shift`` +15.3 at FF; transmit lanes -18.3 by the views at SS
+     - 
+     - 
+     - 
+   * - Transmit lane trials A, B and C, partition layouts with the tree taken out of the lane arcs (handoff_closure.rst)
+     - Netlist of ea4b61c, top of d67aa99
+     - GDS of the partition, views, top's sign-off slack group
+     - lanes by the views: A -0.08, B -1.4, C +1.0 at SS; partition alone -27.5, -53.6 and -1.6
+     - 
+     - lanes by the views: A -0.7, B -2.6, C +4.7 at SS; ``shift`` output hold at FF A -1.9, C -4.7
+     - 
+     - 
+     - 
+   * - ECO stage on both levels (eco.rst)
+     - Layouts of ea4b61c, then d67aa99
+     - ECO and final stage
+     - partition unchanged; old top's chain heads -65.6 to +23.3 by the stage, +3.8 by sign-off; top of d67aa99 unchanged
+     - 
+     - partition unchanged
+     - 
+     - 0 router violations
+     - 
+   * - Bench after the survivor tests and the cheaper model (bench.rst)
+     - Commit a29037f
+     - Sign-off bench, mutants and coverage of both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 24.0 s of CPU at the top; mutants top 29 of 30 and 19 of 20, partition 26 of 30 and 20 of 20
+   * - Clean build of ``make signoff``, then ``make handoff`` (release.rst)
+     - Clean clone of commit a29037f, empty build folder
+     - GDS, whole sign-off of both levels, own checks, hand-off folder: ``bb_port`` SIGNOFF PASS; ``bb_hub`` SIGNOFF FAIL on power and ir (workload APB clock), open on the ``tool:`` rows; own checks pass but check-clocks
+     - partition +4.6; top +55.4 but for the transmit lanes (-19.1 by the views); flat die +50.2; lanes flat +6.2
+     - 
+     - partition +7.1; top +15.3 at FF; flat die +10.2
+     - 0
+     - DRC pass at both levels
+     - partition 62.3% by the synthesized cells, 68.9% routed; die 8,595 um2
+   * - Top power, ir and bench again after the workload APB fix (release.rst)
+     - Commit b47857d, layouts of the clean build
+     - Sign-off bench, power and ir of ``bb_hub``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power and ir pass; 62.7 mW and 1.11% / 1.28% drop without the partitions' power
 
 The transmit lanes miss with ideal clocks because the forwarded clock's edge then leaves out the divider flop and its buffer, while the lanes count their launch flops' full output chain. They are judged from the clock tree on, where the routed partition meets them at both corners.
