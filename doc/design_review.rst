@@ -122,3 +122,63 @@ The revised architecture was reviewed again, and three further cases were found.
      - A reset synchronizer that asserts its output asynchronously drives the synchronous-reset flops behind it at any time in the clock cycle. Some flops then take the reset on one edge and others on the next, and a table write or bank enable can fire with a half-reset address or word and corrupt a table, which a core reset does not clear.
      - Each reset synchronizer's output passes two plain flops in its own domain, so that assertion is synchronous too (``bb_reset_sync``). The reset trees are then ordinary timed paths.
      - Sign-off setup and hold on the reset trees, which are timed as ordinary ``core_clk`` paths from the synchronizers' last flops. Testbench run ``table_reset``: 27 core resets falling across a table write to word 0x7FF, at about 20 points of the ``core_clk`` period, each followed by a read-back, then every neighbour with address bits cleared and the word in all eight banks. Passes. The RTL simulation takes each reset on one edge everywhere, so the run shows the outcome rules, not the asynchronous case itself, which the timed reset trees cover
+
+Closure review
+--------------
+
+The layouts that closed the first pass were reviewed against the requirements before hand-off. Each finding below was shown on those layouts or their sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Serious
+     - Every partition chain had its die pins at the south centre, while its receive clock enters beside the partition. The head of port 5's receive chain, on the falling ``rx_fclk`` edge, was reached across the die through 24 repair buffers and missed ``shift`` setup at SS by 81.9 ps.
+     - Each partition's chain pins stand on the die edge in the stack gap below its link pins, and the flow bounds the receive chain heads at the 5 ns half period after the tester's 4 ns (Specification, Scan).
+     - Sign-off slack run on the top of d67aa99: worst chain head +771.3 ps at SS, every ``shift`` path +227.8 ps at SS and hold +15.3 ps at FF. Floorplan check ``pin_sides``, seen to fail on the old layout. Die scan shift in ``make checks``
+   * - C2
+     - Moderate
+     - By the partition's timing views the transmit lanes miss setup and hold at the die pins (-19.1 and -18.3 ps at SS), because each lane and ``tx_fclk`` arc holds the partition's tree, which the top derates with no common-path credit.
+     - None adopted. Three layouts took the tree out of the arcs: the lanes passed in one, but the launch flops then switched before the tester's ``shift`` hold (-4.7 ps at FF) and the partition missed setup. The rows stay ``tool:`` with the flat check as stand-in (run record Closing for hand-off, Transmit lanes under the partition's timing views).
+     - ``make check-flat-timing`` (``func_lanes_setup``, ``func_lanes_hold``), the lane table, and the three trial slack runs
+   * - C3
+     - Minor
+     - The top's wells check counts the partitions' 1,920 n-wells as untapped, because it takes taps only from the top's own cells.
+     - None in the design. The row stays ``tool:`` and names its stand-ins.
+     - The partition's lvs check on the same GDS file, and ``make check-wells`` on the top's own rows
+   * - C4
+     - Serious
+     - The top's whole sign-off run had never reached its end, so drc, lvs, antenna, power and levels had not been judged on the final top.
+     - ``make signoff`` runs both levels to their verdicts with ``--record``, the partition first.
+     - The clean build of ``make signoff`` at a29037f (run record Release 1.0): the top's run reached its verdict, with drc, lvs, levels and the rest judged. It failed power, because the workload run's APB clock ran at 5 ns, and so ir. Commit b47857d keeps that run at 10 ns, and power and ir then pass on the same layouts, in a run that counted the partitions by their views only
+   * - C5
+     - Minor
+     - The own check held the routed partition (68.9%) to the 60 to 66% band, while the outline is sized by the synthesized cells with scan flops and fixed for die cost.
+     - Utilization is defined at the floorplan (Specification, Floorplan). The check holds the outline to it and reports the routed density beside it.
+     - ``make check-floorplan-figures``: 62.3%, and a failing run on a DEF with 80 rows removed
+   * - C6
+     - Moderate
+     - Mutants survived the benches: partition 14, 19 and 20, top 0, 91, 93 and 99.
+     - New netwrite reads catch 91 and 99. 14 and 20 are equivalent under the lookup protocol's return bound, 19 and 93 change only what the specification leaves free, and 0 only reorders grants that the bench cannot see. Partition mutant 24 survives since the new table write stream and is open.
+     - Run record Testbench for closure and release, sign-off mutants checks
+   * - C7
+     - Minor
+     - The benches took 36 to 50 s of CPU against the sign-off bench's 40 s, and gate-level and mutant runs repeat them.
+     - The model's branch check makes one pass a port, and table loads run with a 5 ns APB clock in the traffic runs.
+     - Sign-off bench check of the top: 24.0 s (run record Testbench for closure and release)
+   * - C8
+     - Moderate
+     - No stage repaired a miss on a routed database, so a last violation meant a new layout.
+     - An ECO stage between detailed routing and the final stage at both levels, which passes the database on unchanged when nothing misses.
+     - Run record ECO stage on the routed levels: unchanged partition, two chain heads closed on the old top, and a hold repair trial routed clean
+   * - C9
+     - Moderate
+     - ``make signoff`` had never run as one command from a clean clone.
+     - It was run from a clean clone in a build folder that started empty.
+     - Run record Release 1.0: ``bb_port`` SIGNOFF PASS, ``bb_hub`` SIGNOFF FAIL on power and ir (C4), open on the ``tool:`` rows; ``make checks`` passed all but check-clocks, whose die pin to partition pin budget the north partitions miss by up to 2.0 ps

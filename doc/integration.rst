@@ -3,7 +3,7 @@ Integration
 
 The hub is delivered as the die's top level, ``bb_hub``, with its eight ``bb_port`` partitions placed inside it, four down the west edge in R0 and four down the east edge in MY. You connect it to the boards' links, to the host's APB3 master and log stream, to the supply bumps, and to the clock, reset and test pins. Pin functions and registers are given in Interface, and the budgets behind the numbers here in Specification.
 
-The layouts described here are the partition of commit ea4b61c and the top of commit d67aa99, which rebuilt the top with the die scan pins beside their partitions. The top's ECO stage found no miss on it and passed the routed database on unchanged (the stage's log in the build of d67aa99). Where a figure was measured on the earlier top of ea4b61c, it says so, and Open items lists what has not been measured again.
+The layouts described here are those of the clean build of ``make signoff`` at commit a29037f (run record Release 1.0). They equal byte for byte the partition of commit ea4b61c and the top of commit d67aa99, which placed the die scan pins beside their partitions. The ECO stage found no miss at either level. Where a figure was measured on an earlier layout, it says so.
 
 Die outline and pins
 --------------------
@@ -39,7 +39,7 @@ The die is 264.978 x 553.230 um with its origin at the south-west corner. Every 
 The map below is written from the top's final DEF by ``scripts/pin_map.py``::
 
    python3 scripts/pin_map.py --def BUILD/bb_hub/flow/results/asap7/bb_hub/base/6_final.def \
-     --out runs/pin_map.rst --layout "of commit d67aa99 with the ECO stage"
+     --out runs/pin_map.rst --layout "of the clean build"
 
 The script fails, and writes nothing, on a pin that is unplaced, that touches no edge or two edges, that reaches outside the die or that has more than one shape. Its header gives the DEF's sha256 checksum, so you can tell which layout the map describes. A bus range such as ``rx_d[0:3]`` is written in the order of the table, so ``rx_d[0]`` is its first pin.
 
@@ -69,13 +69,13 @@ The requirements allow a static drop of 3% of 0.7 V on each rail from the bump t
      - 3.5 mV
      - 0.40%
      - 0.35%
-     - Whole sign-off of ``bb_port``, layouts of ea4b61c
+     - Whole sign-off of ``bb_port`` in the clean build
    * - Top, from the bumps to the partition pins and the SRAMs
      - 2.5%
      - 17.5 mV
      - 1.77%
      - 1.73%
-     - Whole sign-off of ``bb_hub``, layouts of ea4b61c
+     - Whole sign-off of ``bb_hub``, layouts of ea4b61c (not measured again on the final layouts with the partitions' currents, see Open items)
    * - Bump to cell
      - 3%
      - 21 mV
@@ -83,7 +83,7 @@ The requirements allow a static drop of 3% of 0.7 V on each rail from the bump t
      - 2.08%
      - Sum of the two rows
 
-The top's run counts each partition at the power of the partition's own sign-off run and each bank at 4 mW, the requirements' figure. The drop of the top of d67aa99 has not been measured.
+The top's run counts each partition at the power of the partition's own sign-off run and each bank at 4 mW, the requirements' figure. The top's drop on the final layouts was not measured with the partitions' currents (Open items).
 
 Clocks
 ------
@@ -130,34 +130,34 @@ Clocks
      - FF
    * - ``core_clk`` pin to the latest flop or bank clock pin
      - 600 ps
-     - 434.7 ps
-     - 288.7 ps
+     - 430.8 ps
+     - 290.5 ps
    * - Skew over every flop and bank clock pin
      - 90 ps (target 100 ps)
-     - 69.3 ps
-     - 43.5 ps
+     - 76.0 ps
+     - 54.1 ps
    * - ``core_clk`` pin to each partition's ``core_clk`` pin
      - 250 ps
-     - 237.3 to 242.1 ps
-     - 165.7 to 169.2 ps
+     - 236.0 to 252.0 ps (ports 0, 1, 4 and 5 over budget, Open items)
+     - 165.2 to 177.6 ps
    * - Spread of the eight partition pins
      - 30 ps
-     - 4.9 ps
-     - 3.5 ps
+     - 16.0 ps
+     - 12.4 ps
    * - Partition pin to flop, and its skew
      - 200 ps, 50 ps
-     - 168.4 to 169.2 ps, 40.0 to 40.2 ps
-     - 110.7 to 111.2 ps, 28.5 to 28.6 ps
+     - 168.4 to 168.9 ps, 39.8 to 40.3 ps
+     - 110.6 to 111.0 ps, 28.4 to 28.8 ps
    * - ``core_clk`` pin to each ``tx_fclk`` pin, with the 5% derate
      - 700 ps
-     - 559.5 to 565.6 ps
-     - 360.8 to 365.1 ps
+     - 558.1 to 575.8 ps
+     - 360.3 to 373.8 ps
    * - ``rx_fclk[i]`` pin to its latest receive flop
      - 250 ps
-     - 90.1 to 90.6 ps
-     - 53.5 to 53.8 ps
+     - 90.2 to 90.5 ps
+     - 53.6 to 53.8 ps
 
-The figures come from ``make checks`` (check-clocks) on the layouts of ea4b61c, with both levels' netlists and extracted wires and, but for the ``tx_fclk`` row, no derates. The partition has not changed since. The top of d67aa99 has a tree of its own, which has not been measured by the same check.
+The figures come from ``make checks`` (check-clocks) in the clean build of ``make signoff`` at commit a29037f, with both levels' netlists and extracted wires and, but for the ``tx_fclk`` row, no derates. The north partitions' pins arrive 11.6 ps later than on the top of ea4b61c, before the die scan pins moved into the stack gaps, and four of them exceed the 250 ps budget by up to 2.0 ps. Every flat timing check passes with them.
 
 Board links
 -----------
@@ -175,15 +175,13 @@ Both directions are double data rate on the forwarded clock (Interface, Board li
    * - Receive
      - The board holds each bit valid from 200 ps before to 200 ps after each ``rx_fclk`` edge
      - d from -80 to +120 ps, aimed at -20 ps
-     - 38.1 ps and 51.5 ps
+     - 38.1 ps and 51.4 ps
    * - Transmit
      - Every lane switches within 50 ps of each ``tx_fclk`` edge
      - -50 to +50 ps, aimed at -10 ps
      - 35.7 ps and 42.2 ps
 
 For a receive lane, d is its delay from the pin to its capture flop less the clock's insertion to that flop, and its margin is the smaller of d + 80 ps and 120 ps - d. A transmit lane's offset is the time it switches less the time of the ``tx_fclk`` edge, both at the pin, and its margin is 50 ps less the larger size of its offset. The transmit link is edge aligned, so the board must place its own sampling point. The margins are those of the lane table below.
-
-The lane table's top netlist (``6_final.v`` 573d3598709e in its header) is not the final top netlist of d67aa99 (536b50dd74f8), so the table has to be made again on the final layouts (Open items).
 
 Board link lane skew
 --------------------
@@ -244,7 +242,7 @@ Test
      - Inverted
      - North, APB group
 
-The flop counts are those of the chain stitching after global placement, for the partition on its layout of ea4b61c and for the top on its layout of d67aa99. The shift cycles and the polarity come from the die scan shift check (``make checks``, check-scan-shift-hub) on the layouts of ea4b61c. It shifted random bits through all 20 chains of the routed die netlist, found every chain's pattern after the cycles above, and found no bank word changed. The top's chains of d67aa99 have the same lengths, and their polarity has not been checked again. ASAP7's scan flop has only an inverted output, so a chain's polarity depends on its length and on the inverters that the layout put in it.
+The flop counts are those of the chain stitching after global placement, for the partition on its layout of ea4b61c and for the top on its layout of d67aa99. The shift cycles and the polarity come from the die scan shift check (``make checks``, check-scan-shift-hub) in the clean build. It shifted random bits through all 20 chains of the routed die netlist, found every chain's pattern after the cycles above, and found no bank word changed. ASAP7's scan flop has only an inverted output, so a chain's polarity depends on its length and on the inverters that the layout put in it.
 
 The longest chain takes 8,422 shift cycles, 84.2 us at 100 MHz.
 
@@ -348,7 +346,7 @@ APB and log stream
      - Valid at most 550 ps after the edge, changing no earlier than the edge
      - Valid 550 ps before the next edge, held until that edge
 
-Each budget counts from the clock's mean arrival at the hub's registers, not from the edge at the die pin. At the top's registers the mean arrival of ``core_clk`` is 392.9 ps at SS and 264.3 ps at FF (``make checks`` on the layouts of ea4b61c). The log stream is system-synchronous to ``core_clk``, so the host's log receiver must run on the same clock, aligned to that arrival, and meet the 550 ps on its side.
+Each budget counts from the clock's mean arrival at the hub's registers, not from the edge at the die pin. At the top's registers the mean arrival of ``core_clk`` is 387.4 ps at SS and 259.8 ps at FF (``make checks`` in the clean build). The log stream is system-synchronous to ``core_clk``, so the host's log receiver must run on the same clock, aligned to that arrival, and meet the 550 ps on its side.
 
 Every APB transfer takes at least 4 ``apb_clk`` cycles, because it crosses into ``core_clk`` and back, and the slave inserts wait states until then. A log record is taken in each cycle in which ``log_valid`` and ``log_ready`` are both 1 (Interface, Log stream).
 
@@ -372,7 +370,7 @@ The Makefile builds every view from a clean checkout (see the README for its tar
      - ``bb_hub``
      -
      - Merged with the partitions' and the SRAMs' layouts
-     - The hand-off checks below. The partition's whole sign-off on ea4b61c passed drc and lvs. The top's drc passed in its whole run on e3e71a8, and its later runs did not reach drc (Open items)
+     - The hand-off checks below. Both levels' whole sign-off runs in the clean build passed drc, and their lvs passed but for the top's wells item (Open items)
    * - LEF abstract
      - ``bb_hub``, ``bb_port``
      -
@@ -387,17 +385,17 @@ The Makefile builds every view from a clean checkout (see the README for its tar
      - ``bb_hub``, ``bb_port``
      -
      - Scan chains stitched. ``bb_hub`` instantiates ``bb_port`` eight times
-     - Equivalence with the RTL, with ``scan_en`` at 0, passed in both whole runs on ea4b61c. The die scan shift check above
+     - Equivalence with the RTL, with ``scan_en`` at 0, passed in both whole runs of the clean build. The die scan shift check above
    * - SPEF
      - ``bb_hub``, ``bb_port``
      -
      - ASAP7 has one RC set, so one extraction serves every corner
-     - The parasitics item of both whole runs on ea4b61c. The own clock check reads 686 drivers without wires, all tie cells and abutted pins
+     - The parasitics item of both whole runs of the clean build. The own clock check reads 686 drivers without wires, all tie cells and abutted pins
    * - SDC
      - ``bb_hub``, ``bb_port``
      - ``func``, ``shift``
      - The sign-off constraints of each mode
-     - The sdc, constrained and exceptions items of both whole runs on ea4b61c, and the checksums in the hand-off checks
+     - The sdc, constrained and exceptions items of both whole runs of the clean build, and the checksums in the hand-off checks
    * - Per-lane skew table
      - All sixteen links
      - SS, FF
@@ -526,7 +524,7 @@ The partition is signed off. The top is not, and the items below are open. Figur
      - 1,920 n-wells, all inside the partitions (240 in the partition's GDS, times eight), because the check takes taps only from the top's own cells
      - The partition's own lvs passes its wells on the same GDS file, and ``make check-wells`` finds a tap in every n-well of the top's own rows
    * - Transmit lanes, setup at the die pins in ``func`` (the sign-off command's limit, estimate)
-     - -19.1 ps at SS, -8.6 ps at TT, -2.8 ps at FF, 72 of 171 endpoints, in the top's whole run on ea4b61c. -19.1 ps at SS again in the slack run on the top of d67aa99
+     - -19.1 ps at SS, -8.6 ps at TT, -2.8 ps at FF, 72 of 171 endpoints, in the top's whole run of the clean build, as on the earlier layouts
      - The flat check (``make check-flat-timing``, func_lanes_setup) times the same window with both netlists and wires and passes, +6.3 ps at SS and +13.3 ps at FF
    * - Transmit lanes, hold at the die pins in ``func`` (the sign-off command's limit, estimate)
      - -18.3 ps at SS and -1.5 ps at TT in the same runs
@@ -534,12 +532,12 @@ The partition is signed off. The top is not, and the items below are open. Figur
    * - Three partition trials that took the tree out of the transmit arcs (estimate)
      - A passed neither lane check at SS (setup -0.08 ps, hold -0.7 ps) and missed ``output_hold/shift/FF`` by 1.9 ps. B missed setup by 1.4 ps and hold by 2.6 ps at SS. C passed the lanes (setup +1.0 ps, hold +4.7 ps at SS) and missed ``output_hold/shift/FF`` by 4.7 ps and ``output_hold/shift/TT`` by 0.2 ps. Each was judged by the slack run on the top of d67aa99 (run record Closing for hand-off, Transmit lanes under the partition's timing views)
      - None was adopted, because each would turn a limit of the command into a miss of the design
-   * - Whole sign-off of the top of d67aa99
-     - Not run. The last whole run, on ea4b61c, stopped before power, drc, lvs, antenna, levels and record. The top of d67aa99 was judged by the slack run only
-     - Run the top's whole sign-off on the layouts of d67aa99
-   * - Own checks on the top of d67aa99
-     - The clock report, the drop, the die scan shift and the lane table were measured on the top of ea4b61c, and the lane table's top netlist differs from that of d67aa99
-     - Run ``make checks`` and ``make lane-table`` on the final layouts
+   * - Die pin to the north partitions' ``core_clk`` pins
+     - 251.2 to 252.0 ps at SS for ports 0, 1, 4 and 5 against 250 ps (``make check-clocks`` in the clean build of a29037f). The north branch arrives 11.6 ps later than before the scan pins moved into the stack gaps
+     - Every flat timing check passes with it. SLVT repeaters on the north branch of the trunk are the next fix
+   * - Top power and drop
+     - The clean build's power check failed, and its ir check could not run, because the workload run loaded the tables with ``apb_clk`` at 5 ns. After the fix, the power and ir checks pass on the same layouts in a run that left the partitions' power out (1.11% on VDD, 1.28% on VSS), so the top's drop with the partitions' currents stands at the 1.77% and 1.73% of the layouts of ea4b61c
+     - Commit b47857d keeps the workload run at 10 ns
    * - Surviving mutants
      - Top: 0 (allocator priority after a refusal) and 93 (order of the log sources after reset), 29 of 30 killed and 19 of 20 in control logic. Partition: 14, 19, 20 and 24, 26 of 30 killed and 20 of 20 in control logic. From the last mutant runs (run record Testbench for closure and release, Final runs)
      - Mutant 24 needs a check that no aligned round qualifies. Mutants 14 and 20 are equivalent while the lookup protocol's bound holds, 19 and 93 change only what the specification leaves free, and 0 needs a check at the partition pins that the bench does not reach (same record, Surviving mutants)
