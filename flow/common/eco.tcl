@@ -31,6 +31,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
+set ::eco_edits 0
 if { [info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne "" } {
   source $::env(ECO_SETTINGS)
 }
@@ -90,7 +91,14 @@ proc missed { class } {
 extract_corners
 set before [report_misses before]
 
-# Pass the routed design on unchanged when nothing misses
+# Pass the routed design on unchanged when nothing misses and the settings edited nothing
+if { $before == 0 && $::eco_edits > 0 } {
+  note "ECO: no miss after $::eco_edits edits of the settings, [expr {[clock seconds] - $start}] s"
+  close $report_file
+  write_db $results/6_1_fill.odb
+  file copy -force $results/5_route.sdc $results/6_1_fill.sdc
+  exit
+}
 if { $before == 0 } {
   note "ECO: no miss, 6_1_fill.odb is 5_route.odb unchanged, [expr {[clock seconds] - $start}] s"
   close $report_file
