@@ -610,11 +610,42 @@ module bb_hub_tb;
   endtask
 
   // Wait until a packet queued now starts on the first beat slot of the board after time t
+  real slot_ns [8];
+
   task automatic wait_slot(int port, real t);
     real slot;
     slot = board_phase_ns[port] + $ceil((t - board_phase_ns[port]) / board_period_ns[port]) * board_period_ns[port];
+    slot_ns[port] = slot;
     wait_until(slot - 0.5 * board_period_ns[port]);
   endtask
+
+  // Spread of the clock edges of the last beats of a side's packets, on the 250 ps grid of the board links
+  function automatic real last_beat_spread_ns(int side, int packets);
+    real spread;
+    spread = 0.0;
+    for (int m = 0; m < packets; m++) begin
+      for (int edge_number = 1; edge_number <= 3; edge_number += 2) begin
+        real earliest;
+        real latest;
+        earliest = 1.0e9;
+        latest = -1.0e9;
+        for (int port = 4 * side; port < 4 * side + 4; port++) begin
+          longint beat_number;
+          real quarter;
+          real t;
+          quarter = board_period_ns[port] / 4.0;
+          beat_number = longint'($rtoi((slot_ns[port] - board_phase_ns[port]) / board_period_ns[port] + 0.5)) +
+                        longint'(8 * m + 7);
+          t = board_phase_ns[port] + real'(4 * beat_number + edge_number) * quarter;
+          t = $floor(t / 0.25 + 0.5) * 0.25;
+          earliest = (t < earliest) ? t : earliest;
+          latest = (t > latest) ? t : latest;
+        end
+        spread = (latest - earliest > spread) ? latest - earliest : spread;
+      end
+    end
+    return spread;
+  endfunction
 
   task automatic reference_round(int port, logic [15:0] seq, logic [95:0] meas);
     pace(port);
@@ -694,8 +725,8 @@ module bb_hub_tb;
     end
   endtask
 
-  // Resume boards that already have a reference, in their stagger
-  task automatic resume_boards(bit [7:0] ports, int rounds);
+  // Resume boards that already have a reference, in their stagger unless aligned
+  task automatic resume_boards(bit [7:0] ports, int rounds, bit aligned = 1'b0);
     real t_go;
     t_go = now_ns() + 20.0;
     for (int i = 0; i < NUM_PORTS; i++) begin
@@ -705,7 +736,7 @@ module bb_hub_tb;
         fork
           automatic int port = i;
           begin
-            wait_slot(port, t_go + 4.0 * real'(port % 4));
+            wait_slot(port, t_go + (aligned ? 0.0 : 4.0 * real'(port % 4)));
             run_board(port, rounds);
           end
         join_none
@@ -867,6 +898,7 @@ module bb_hub_tb;
   // Throughput and latency figures
   int rounds_qualified;
   int rounds_complete;
+  int port_qualified [8];
 
   task automatic report_figures(bit print_figures, int min_rounds);
     real worst;
@@ -922,6 +954,7 @@ module bb_hub_tb;
       end
       rounds_qualified += lat_rounds;
       rounds_complete += done;
+      port_qualified[i] = lat_rounds;
       // Boards of a side 4 ns apart meet at most 4 lookups on the side's 4 banks, so no lookup may wait
       if (print_figures && lat_rounds != done) begin
         bench_error($sformatf("port %0d: %0d of %0d rounds waited for a bank, with the boards of each side staggered", i,
@@ -947,6 +980,73 @@ module bb_hub_tb;
     if (lat_max > 12 || (lat_rounds_min > 0 && lat_max == 0)) begin
       bench_error($sformatf("lookup latency %0d", lat_max));
     end
+  endtask
+
+  // Limit on the qualifying rounds of each side in aligned traffic
+  int qualified_limit [2];
+
+  // A port's round qualifies only if each of its 2 lanes is granted a bank on arrival in all 4 cycles of its issue,
+  // so it takes 2 of the side's 4 banks in each of those cycles. Last beats at most 1.75 ns apart start the ports
+  // of a side within 2 core cycles, or 3 on a netlist, so their issue windows share a cycle and at most 2 ports of a
+  // side qualify in a round. Wider spreads and other NUM_HASH values get no limit.
+  task automatic add_qualified_limit(int packets);
+    for (int side = 0; side < 2; side++) begin
+      real spread;
+      spread = last_beat_spread_ns(side, packets);
+      if (NUM_HASH == 2 && spread < 1.9) begin
+        qualified_limit[side] += 2 * packets;
+      end else begin
+        qualified_limit[side] += 4 * packets;
+      end
+      note($sformatf("side %0d: last beats of %0d packets within %0.2f ns, limit now %0d qualifying rounds", side,
+                     packets, spread, qualified_limit[side]));
+    end
+  endtask
+
+  task automatic check_qualified_limit();
+    for (int side = 0; side < 2; side++) begin
+      int qualified;
+      qualified = 0;
+      for (int port = 4 * side; port < 4 * side + 4; port++) begin
+        qualified += port_qualified[port];
+      end
+      if (qualified > qualified_limit[side]) begin
+        bench_error($sformatf("side %0d: %0d rounds qualified in aligned traffic, over the limit of %0d", side,
+                              qualified, qualified_limit[side]));
+      end
+    end
+  endtask
+
+  // Aligned rounds with table writes at a new place in the rounds each time. A write holds every grant of its cycle,
+  // so some rounds still have returns to come when the port starts its next round. The writes are 45 ns apart on the
+  // 5 ns apb_clk, which is 45 core cycles and coprime with 64, so the 64 of them meet every cycle of 4 consecutive
+  // rounds once, in case the latency monitor keeps the state of each overlapping round in a slot of its own. A write
+  // takes 7 of the 9 apb_clk cycles, and one that cannot start on time is an error, as the sweep would miss a cycle.
+  localparam int SWEEP_WORD = 1920;
+  localparam int SWEEP_WRITES = 64;
+  localparam real SWEEP_SPACING_NS = 45.0;
+  localparam int SWEEP_ROUNDS = 192;
+
+  task automatic swept_writes();
+    real t_base;
+    resume_boards(8'hFF, SWEEP_ROUNDS, 1'b1);
+    fast_apb(1'b1);
+    apb_write(16'h0000 + HUB_TABLE_ADDR, SWEEP_WORD);
+    next_address = 11'(SWEEP_WORD);
+    @(negedge apb_clk);
+    t_base = now_ns() + 40.0;
+    for (int k = 0; k < SWEEP_WRITES; k++) begin
+      real t_write;
+      t_write = t_base + SWEEP_SPACING_NS * real'(k) - 0.75 * apb_period_ns;
+      if (now_ns() > t_write + 0.25 * apb_period_ns) begin
+        bench_error($sformatf("swept write %0d due at %0.2f ns, previous write ended at %0.2f ns", k, t_write,
+                              now_ns()));
+      end
+      wait_until(t_write);
+      write_word(SWEEP_WORD + k, 25'(random.next32()), 7'(random.next32()), 39'd0);
+    end
+    fast_apb(1'b0);
+    wait_boards_idle(8'hFF);
   endtask
 
   //--------------------------------------------------------------------------
@@ -996,6 +1096,30 @@ module bb_hub_tb;
     check_drops(aligned ? 4 : 1);
     if (aligned && rounds_qualified >= rounds_complete) begin
       bench_error("aligned phases, yet no round waited for a bank");
+    end
+
+    // Bound the qualifying rounds, then repeat the rounds with the swept writes
+    if (aligned) begin
+      add_qualified_limit(rounds + 1);
+      check_qualified_limit();
+      note("aligned rounds with table writes swept across the round");
+      swept_writes();
+      finish_traffic(40);
+      add_qualified_limit(SWEEP_ROUNDS);
+      fast_apb(1'b1);
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        logic [31:0] done;
+        logic [31:0] qualified;
+        logic [31:0] latency;
+        apb_read(port_address(i, counter_offset(CNT_LAT_ROUNDS)), qualified);
+        apb_read(port_address(i, counter_offset(CNT_ROUNDS_DONE)), done);
+        apb_read(port_address(i, REG_LAT_MAX), latency);
+        note($sformatf("port %0d: LAT_ROUNDS %0d of %0d complete, LAT_MAX %0d after the swept writes", i, qualified,
+                       done, latency));
+        port_qualified[i] = int'(qualified);
+      end
+      fast_apb(1'b0);
+      check_qualified_limit();
     end
   endtask
 
