@@ -144,6 +144,41 @@ Hold repair aimed at the 10 ps margin, so it took on the 3,786 ends under it, no
 
 The stage was also seen to fail. With the detailed router replaced by a stub through a settings file, the wiring check found open nets and the stage stopped with FLW-0060, leaving no ``6_1_fill.odb``. The count of routing violations was checked on a copy of the trial's database with 20 cells shifted by 0.216 um, where the stage's rule counted the 215 violations that ``drt::check_drc`` reported.
 
+North trunk taps
+----------------
+
+With the partitions' scan pins in the stack gaps (d67aa99), own check ``make check-clocks`` read 251.2 to 252.0 ps at SS from the die's ``core_clk`` pin to the clock pins of partitions 0, 1, 4 and 5, against the 250 ps budget, while the south partitions read 236.0 to 238.2 ps. The routed trunk shows the cause. Every south trunk net runs on M7, but the north mid-height net has 41.2 um of its 146.4 um on M5 and the north sub-root net 14.5 um, because the router found the M7 tracks at the die centre taken between 277 and 318 um. The north sub-root input then arrives 2.8 ps after the south one and its taps 5.5 to 7.5 ps after the south taps, and the slower edge costs a few more ps in the tap nets.
+
+The top's ECO settings (``flow/bb_hub/eco.tcl``) now swap the two north taps, ``clk_tap_0`` and ``clk_tap_1``, to ``BUFx16f_ASAP7_75t_SL``, the same footprint, on the routed database. No wire changes, so nothing is routed again, and the stage writes its database whenever its settings edited it, even with no timing miss::
+
+   ECO settings: 2 trunk taps to SLVT
+   ECO: no miss after 2 edits of the settings, 24 s
+
+The sub-root and mid-height buffers stay LVT. They also drive the north half's own registers, whose ``u_logmerge`` stages of port 5 are the die's earliest sinks (354.9 ps at SS), so speeding them up would widen the die skew, which the banks' clock pins (up to 430.8 ps) close at the other end.
+
+.. list-table:: ``make check-clocks`` at SS on the top of 3d499f2, THREADS=4 and 6 as ``make signoff`` pins them
+   :header-rows: 1
+
+   * - Figure
+     - Before the swap
+     - After the swap
+   * - Die pin to partitions 0, 1, 4, 5
+     - 251.2 to 252.0 ps, FAIL
+     - 245.2 to 245.8 ps
+   * - Die pin to partitions 2, 3, 6, 7
+     - 236.0 to 238.2 ps
+     - unchanged
+   * - Eight partition pins within
+     - 16.0 ps
+     - 9.8 ps
+   * - Die skew
+     - 76.0 ps
+     - 75.9 ps
+
+``signoff run signoff/bb_hub.toml --only slack`` on the swapped top gave the same worst ``func`` figures as before, setup +55.4 ps at SS and hold +15.3 ps at FF, both on ``u_logmerge`` paths, and the same transmit lane rows at the die pins (-19.1 and -18.3 ps at SS).
+
+Note that the top's synthesis is not the same at every thread count. A top synthesized with ``THREADS=4`` instead of the 6 that ``make signoff`` pins gave another layout, whose die skew read 124.7 ps. Build the top's stages with the thread counts that ``make signoff`` uses.
+
 Not checked
 -----------
 
