@@ -403,7 +403,7 @@ The partitions share one netlist, so each partition's internal skew adds to the 
 
 The tree matches the partition pins with equal wire rather than with added cells. The pin at south center feeds a root buffer and a trunk up the spine to the die's mid-height. There it splits into a north and a south branch to sub-roots at the quarter heights, and each sub-root splits to two taps at the mid-heights of the partitions beside it. Each tap drives west and east to two partition pins. With the floorplan below, every partition pin is reached over the same route of about 465 um (229 um of trunk, 114 um to a sub-root, 57 um to a tap and 64 um across the center column). The pins then match at SS and FF alike. Cell padding would match one corner only, because ASAP7 has a single RC set. The strips' flops and the SRAM clock pins hang on local trees from the sub-roots, balanced to the partitions' internal insertion.
 
-The tree builder works with LVT buffers, and the clock gates are the RTL's RVT cells. In the partition that tree took 221 ps at SS, past its 200 ps. Once a tree is built, every repeater below the partition's ``core_clk`` pin and below the top's two local roots is turned into its SLVT twin, and every clock gate into its LVT twin, at the same footprint. These are a few hundred cells, and the logic keeps its RVT and LVT cells, since the partition's repairs may not use SLVT. The trunk and taps stay LVT. The top's registers are then aimed 5 ps ahead of the partitions' mean insertion, so that the SRAM clock pins, one buffer later than the registers, stay near the partitions' earliest flops.
+The tree builder works with LVT buffers, and the clock gates are the RTL's RVT cells. In the partition that tree took 221 ps at SS, past its 200 ps. Once a tree is built, every repeater below the partition's ``core_clk`` pin and below the top's two local roots is turned into its SLVT twin, and every clock gate into its LVT twin, at the same footprint. These are a few hundred cells, and the logic keeps its RVT and LVT cells, since the partition's repairs may not use SLVT. The trunk and the south taps stay LVT. The router takes part of the north branch onto M5 at the die centre, so the top's ECO stage makes the two north taps SLVT on the routed database, which keeps the north partition pins within the 250 ps. The top's registers are then aimed 5 ps ahead of the partitions' mean insertion, so that the SRAM clock pins, one buffer later than the registers, stay near the partitions' earliest flops.
 
 Transmit clock
 ~~~~~~~~~~~~~~

@@ -13,6 +13,9 @@ read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
+# Take the derates off, because the clock budgets count nominal delays
+unset_timing_derate
+
 # Estimate or extract wires for the stage
 if { [string match 5_1* $stage] } {
   estimate_parasitics -global_routing
@@ -33,7 +36,7 @@ proc line { text } {
   puts $text
   puts $stream $text
 }
-line "Clock arrivals at $corner on $stage, late (max) rise, derates included, in ps"
+line "Clock arrivals at $corner on $stage, late (max) rise, no derates, in ps"
 
 # Summarize a list of pins as count, least, mean and greatest arrival
 proc spread { pins } {
