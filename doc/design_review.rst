@@ -182,3 +182,13 @@ The layouts that closed the first pass were reviewed against the requirements be
      - ``make signoff`` had never run as one command from a clean clone.
      - It was run from a clean clone in a build folder that started empty.
      - Run record Release 1.0: ``bb_port`` SIGNOFF PASS, ``bb_hub`` SIGNOFF FAIL on power and ir (C4), open on the ``tool:`` rows; ``make checks`` passed all but check-clocks, whose die pin to partition pin budget the north partitions miss by up to 2.0 ps
+   * - C10
+     - Minor
+     - After the die scan pins moved into the stack gaps (C1), the north branch of the ``core_clk`` trunk ran partly on M5 at the die centre, and the die pin reached the clock pins of partitions 0, 1, 4 and 5 in 251.2 to 252.0 ps at SS, over the 250 ps budget.
+     - The top's ECO stage swaps the two north taps to SLVT cells of the same footprint on the routed database. The sub-root and mid-height buffers stay LVT, because the north registers that they also clock are the die's earliest sinks.
+     - ``make check-clocks``: 245.2 to 245.8 ps, the eight pins within 9.8 ps, die skew 75.9 ps at SS (run record ECO stage on the routed levels, North trunk taps)
+   * - C11
+     - Moderate
+     - Partition mutant 24, which lets an overlapped round that waited count as qualifying in one of four round slots, survived. The aligned run's table write stream ran after the boards' last packet and met no lookup.
+     - The aligned run repeats 192 aligned rounds with 64 table writes that meet every core cycle of four consecutive rounds, and checks ``LAT_MAX``, ``LAT_ROUNDS`` and ``ROUNDS_DONE`` of every port. It also bounds each side's qualifying rounds.
+     - Testbench run ``aligned``, seeds 1 to 5: the mutant fails each with ``LAT_MAX`` 15, the design passes. Sign-off mutants check of ``bb_port``: 27 of 30 caught (run record Testbench for closure and release, Mutant 24)
