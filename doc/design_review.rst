@@ -156,7 +156,7 @@ The layouts that closed the first pass were reviewed against the requirements be
      - Serious
      - The top's whole sign-off run had never reached its end, so drc, lvs, antenna, power and levels had not been judged on the final top.
      - ``make signoff`` runs both levels to their verdicts with ``--record``, the partition first.
-     - The clean build of ``make signoff`` at a29037f (run record Release 1.0): the top's run reached its verdict, with drc, lvs, levels and the rest judged. It failed power, because the workload run's APB clock ran at 5 ns, and so ir. Commit b47857d keeps that run at 10 ns, and power and ir then pass on the same layouts, in a run that counted the partitions by their views only
+     - The clean build of ``make signoff`` at 8394883 (run record Release 1.0): the top's run reached SIGNOFF OPEN, with drc, lvs, power, ir, levels and the rest judged, open only on the ``tool:`` rows. Power is 130.8 mW and the drop 1.77% / 1.73% with the partitions' currents. The earlier clean build at a29037f had failed power and ir on the workload run's 5 ns APB clock, which b47857d put back at 10 ns
    * - C5
      - Minor
      - The own check held the routed partition (68.9%) to the 60 to 66% band, while the outline is sized by the synthesized cells with scan flops and fixed for die cost.
@@ -165,7 +165,7 @@ The layouts that closed the first pass were reviewed against the requirements be
    * - C6
      - Moderate
      - Mutants survived the benches: partition 14, 19 and 20, top 0, 91, 93 and 99.
-     - New netwrite reads catch 91 and 99. 14 and 20 are equivalent under the lookup protocol's return bound, 19 and 93 change only what the specification leaves free, and 0 only reorders grants that the bench cannot see. Partition mutant 24 survives since the new table write stream and is open.
+     - New netwrite reads catch 91 and 99. 14 and 20 are equivalent under the lookup protocol's return bound, 19 and 93 change only what the specification leaves free, and 0 only reorders grants that the bench cannot see. Partition mutant 24 survived the new table write stream and is caught since C11.
      - Run record Testbench for closure and release, sign-off mutants checks
    * - C7
      - Minor
@@ -181,7 +181,7 @@ The layouts that closed the first pass were reviewed against the requirements be
      - Moderate
      - ``make signoff`` had never run as one command from a clean clone.
      - It was run from a clean clone in a build folder that started empty.
-     - Run record Release 1.0: ``bb_port`` SIGNOFF PASS, ``bb_hub`` SIGNOFF FAIL on power and ir (C4), open on the ``tool:`` rows; ``make checks`` passed all but check-clocks, whose die pin to partition pin budget the north partitions miss by up to 2.0 ps
+     - Run record Release 1.0, clean build of 8394883: ``bb_port`` SIGNOFF PASS, ``bb_hub`` SIGNOFF OPEN on the ``tool:`` rows, every own check passes (C10), and ``make signoff`` ends with exit 0. The first clean build, at a29037f, failed the top's power and ir (C4) and check-clocks
    * - C10
      - Minor
      - After the die scan pins moved into the stack gaps (C1), the north branch of the ``core_clk`` trunk ran partly on M5 at the die centre, and the die pin reached the clock pins of partitions 0, 1, 4 and 5 in 251.2 to 252.0 ps at SS, over the 250 ps budget.

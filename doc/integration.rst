@@ -3,7 +3,7 @@ Integration
 
 The hub is delivered as the die's top level, ``bb_hub``, with its eight ``bb_port`` partitions placed inside it, four down the west edge in R0 and four down the east edge in MY. You connect it to the boards' links, to the host's APB3 master and log stream, to the supply bumps, and to the clock, reset and test pins. Pin functions and registers are given in Interface, and the budgets behind the numbers here in Specification.
 
-The layouts described here are those of the clean build of ``make signoff`` at commit a29037f (run record Release 1.0). They equal byte for byte the partition of commit ea4b61c and the top of commit d67aa99, which placed the die scan pins beside their partitions. The ECO stage found no miss at either level. Where a figure was measured on an earlier layout, it says so.
+The layouts described here are those of the clean build of ``make signoff`` at commit 8394883 (run record Release 1.0). The partition's DEF, netlist and SPEF equal byte for byte those of commit ea4b61c. The top is the routed layout of commit d67aa99, which placed the die scan pins beside their partitions, with its two north trunk taps made SLVT by the ECO stage of 3d499f2. The ECO stage found no timing miss at either level. Where a figure was measured on an earlier layout, it says so.
 
 Die outline and pins
 --------------------
@@ -75,7 +75,7 @@ The requirements allow a static drop of 3% of 0.7 V on each rail from the bump t
      - 17.5 mV
      - 1.77%
      - 1.73%
-     - Whole sign-off of ``bb_hub``, layouts of ea4b61c (not measured again on the final layouts with the partitions' currents, see Open items)
+     - Whole sign-off of ``bb_hub`` in the clean build
    * - Bump to cell
      - 3%
      - 21 mV
@@ -83,7 +83,7 @@ The requirements allow a static drop of 3% of 0.7 V on each rail from the bump t
      - 2.08%
      - Sum of the two rows
 
-The top's run counts each partition at the power of the partition's own sign-off run and each bank at 4 mW, the requirements' figure. The top's drop on the final layouts was not measured with the partitions' currents (Open items).
+The top's run counts each partition at the power of the partition's own sign-off run and each bank at 4 mW, the requirements' figure. It gives 130.8 mW for the die at TT in the workload run (estimate).
 
 Clocks
 ------
@@ -130,34 +130,34 @@ Clocks
      - FF
    * - ``core_clk`` pin to the latest flop or bank clock pin
      - 600 ps
-     - 430.8 ps
+     - 430.9 ps
      - 290.5 ps
    * - Skew over every flop and bank clock pin
      - 90 ps (target 100 ps)
-     - 76.0 ps
+     - 75.9 ps
      - 54.1 ps
    * - ``core_clk`` pin to each partition's ``core_clk`` pin
      - 250 ps
-     - 236.0 to 252.0 ps (ports 0, 1, 4 and 5 over budget, Open items)
-     - 165.2 to 177.6 ps
+     - 236.0 to 245.8 ps
+     - 165.2 to 175.5 ps
    * - Spread of the eight partition pins
      - 30 ps
-     - 16.0 ps
-     - 12.4 ps
+     - 9.8 ps
+     - 10.3 ps
    * - Partition pin to flop, and its skew
      - 200 ps, 50 ps
-     - 168.4 to 168.9 ps, 39.8 to 40.3 ps
-     - 110.6 to 111.0 ps, 28.4 to 28.8 ps
+     - 168.1 to 168.9 ps, 39.8 to 40.0 ps
+     - 110.6 to 111.0 ps, 28.4 to 28.7 ps
    * - ``core_clk`` pin to each ``tx_fclk`` pin, with the 5% derate
      - 700 ps
-     - 558.1 to 575.8 ps
-     - 360.3 to 373.8 ps
+     - 558.1 to 568.9 ps
+     - 360.3 to 371.5 ps
    * - ``rx_fclk[i]`` pin to its latest receive flop
      - 250 ps
      - 90.2 to 90.5 ps
      - 53.6 to 53.8 ps
 
-The figures come from ``make checks`` (check-clocks) in the clean build of ``make signoff`` at commit a29037f, with both levels' netlists and extracted wires and, but for the ``tx_fclk`` row, no derates. The north partitions' pins arrive 11.6 ps later than on the top of ea4b61c, before the die scan pins moved into the stack gaps, and four of them exceed the 250 ps budget by up to 2.0 ps. Every flat timing check passes with them.
+The figures come from ``make checks`` (check-clocks) in the clean build of ``make signoff`` at commit 3d499f2, with both levels' netlists and extracted wires and, but for the ``tx_fclk`` row, no derates. The north branch of the trunk runs partly on M5 at the die centre, so the top's ECO stage makes the two north taps SLVT. The north partitions' pins then arrive 7 to 10 ps after the south ones at SS.
 
 Board links
 -----------
@@ -346,11 +346,11 @@ APB and log stream
      - Valid at most 550 ps after the edge, changing no earlier than the edge
      - Valid 550 ps before the next edge, held until that edge
 
-Each budget counts from the clock's mean arrival at the hub's registers, not from the edge at the die pin. At the top's registers the mean arrival of ``core_clk`` is 387.4 ps at SS and 259.8 ps at FF (``make checks`` in the clean build). The log stream is system-synchronous to ``core_clk``, so the host's log receiver must run on the same clock, aligned to that arrival, and meet the 550 ps on its side.
+Each budget counts from the clock's mean arrival at the hub's registers, not from the edge at the die pin. At the top's registers the mean arrival of ``core_clk`` is 387.5 ps at SS and 259.9 ps at FF (``make checks`` in the clean build). The log stream is system-synchronous to ``core_clk``, so the host's log receiver must run on the same clock, aligned to that arrival, and meet the 550 ps on its side.
 
 Every APB transfer takes at least 4 ``apb_clk`` cycles, because it crosses into ``core_clk`` and back, and the slave inserts wait states until then. A log record is taken in each cycle in which ``log_valid`` and ``log_ready`` are both 1 (Interface, Log stream).
 
-The sign-off items that hold the APB and log outputs in ``func`` also hold the transmit lanes, which miss there (Open items), so these outputs have no passing figure of their own from sign-off. Their inputs passed in the top's whole run on the layouts of ea4b61c.
+The sign-off items that hold the APB and log outputs in ``func`` also hold the transmit lanes, which miss there (Open items), so these outputs have no passing figure of their own from sign-off. Their inputs passed in the top's whole run of the clean build.
 
 Delivered views
 ---------------
@@ -511,7 +511,7 @@ Error injection
 Open items
 ----------
 
-The partition is signed off. The top is not, and the items below are open. Figures that rest on the partition's Liberty views are estimates, because those views derate the partition's own tree on both sides of a lane and its clock.
+The partition is signed off. The top is SIGNOFF OPEN on the items below. Figures that rest on the partition's Liberty views are estimates, because those views derate the partition's own tree on both sides of a lane and its clock.
 
 .. list-table::
    :header-rows: 1
@@ -525,22 +525,16 @@ The partition is signed off. The top is not, and the items below are open. Figur
      - The partition's own lvs passes its wells on the same GDS file, and ``make check-wells`` finds a tap in every n-well of the top's own rows
    * - Transmit lanes, setup at the die pins in ``func`` (the sign-off command's limit, estimate)
      - -19.1 ps at SS, -8.6 ps at TT, -2.8 ps at FF, 72 of 171 endpoints, in the top's whole run of the clean build, as on the earlier layouts
-     - The flat check (``make check-flat-timing``, func_lanes_setup) times the same window with both netlists and wires and passes, +6.3 ps at SS and +13.3 ps at FF
+     - The flat check (``make check-flat-timing``, func_lanes_setup) times the same window with both netlists and wires and passes, +6.2 ps at SS and +13.2 ps at FF
    * - Transmit lanes, hold at the die pins in ``func`` (the sign-off command's limit, estimate)
      - -18.3 ps at SS and -1.5 ps at TT in the same runs
      - The flat check (func_lanes_hold) passes, +7.3 ps at SS and +23.8 ps at FF
    * - Three partition trials that took the tree out of the transmit arcs (estimate)
      - A passed neither lane check at SS (setup -0.08 ps, hold -0.7 ps) and missed ``output_hold/shift/FF`` by 1.9 ps. B missed setup by 1.4 ps and hold by 2.6 ps at SS. C passed the lanes (setup +1.0 ps, hold +4.7 ps at SS) and missed ``output_hold/shift/FF`` by 4.7 ps and ``output_hold/shift/TT`` by 0.2 ps. Each was judged by the slack run on the top of d67aa99 (run record Closing for hand-off, Transmit lanes under the partition's timing views)
      - None was adopted, because each would turn a limit of the command into a miss of the design
-   * - Die pin to the north partitions' ``core_clk`` pins
-     - 251.2 to 252.0 ps at SS for ports 0, 1, 4 and 5 against 250 ps (``make check-clocks`` in the clean build of a29037f). The north branch arrives 11.6 ps later than before the scan pins moved into the stack gaps
-     - Every flat timing check passes with it. SLVT repeaters on the north branch of the trunk are the next fix
-   * - Top power and drop
-     - The clean build's power check failed, and its ir check could not run, because the workload run loaded the tables with ``apb_clk`` at 5 ns. After the fix, the power and ir checks pass on the same layouts in a run that left the partitions' power out (1.11% on VDD, 1.28% on VSS), so the top's drop with the partitions' currents stands at the 1.77% and 1.73% of the layouts of ea4b61c
-     - Commit b47857d keeps the workload run at 10 ns
    * - Surviving mutants
-     - Top: 0 (allocator priority after a refusal) and 93 (order of the log sources after reset), 29 of 30 killed and 19 of 20 in control logic. Partition: 14, 19, 20 and 24, 26 of 30 killed and 20 of 20 in control logic. From the last mutant runs (run record Testbench for closure and release, Final runs)
-     - Mutant 24 needs a check that no aligned round qualifies. Mutants 14 and 20 are equivalent while the lookup protocol's bound holds, 19 and 93 change only what the specification leaves free, and 0 needs a check at the partition pins that the bench does not reach (same record, Surviving mutants)
+     - Top: 0 (allocator priority after a refusal) and 93 (order of the log sources after reset), 29 of 30 killed and 19 of 20 in control logic. Partition: 14, 19 and 20, 27 of 30 killed and 20 of 20 in control logic. From the whole runs of the clean build
+     - Mutants 14 and 20 are equivalent while the lookup protocol's bound holds, 19 and 93 change only what the specification leaves free, and 0 needs a check at the partition pins that the bench does not reach (run record Testbench for closure and release, Surviving mutants)
    * - The top's Liberty views
      - Arcs through the banks rest on the SRAM's typical-only view and are estimates. Arcs that an exception named by ``-through`` or ``-to`` relaxes (the partitions' receive resets) can be too tight
      - Time the hub flat, with both netlists and SPEF files, where an arc decides

@@ -186,5 +186,32 @@ Each row is a run that decided something. Slack is at SS (0.63 V, 100 C) with 5%
      - 
      - 
      - power and ir pass; 62.7 mW and 1.11% / 1.28% drop without the partitions' power
+   * - North trunk taps to SLVT in the top's ECO stage (eco.rst)
+     - Commit 3d499f2, layouts of the main build
+     - ECO stage and final top, ``make check-clocks``, sign-off slack of ``bb_hub``
+     - top +55.4 but for the transmit lanes (-19.1 by the views)
+     -
+     - top +15.3 at FF
+     -
+     -
+     - die pin to partition pins 236.0 to 245.8 ps at SS (251.2 to 252.0 before), die skew 75.9 ps
+   * - Aligned run with the write sweep (bench.rst, Mutant 24)
+     - Commit 6b2eb0e
+     - Sign-off bench and mutants of ``bb_port``
+     -
+     -
+     -
+     -
+     -
+     - bench 18.1 s of CPU; mutants 27 of 30 and 20 of 20, mutant 24 caught
+   * - Clean build of ``make signoff``, then ``make handoff`` and the release runs (release.rst)
+     - Clean clone of commit 8394883, empty build folder
+     - GDS, whole sign-off of both levels, own checks, hand-off folder: ``bb_port`` SIGNOFF PASS; ``bb_hub`` SIGNOFF OPEN on the ``tool:`` rows; every own check passes
+     - partition +4.6; top +55.4 but for the transmit lanes (-19.1 by the views); flat die +50.1; lanes flat +6.2
+     -
+     - partition +7.1; top +15.3 at FF; flat die +10.2
+     - 0
+     - DRC pass at both levels
+     - partition 62.3% by the synthesized cells, 68.9% routed; die 8,595 um2; top 130.8 mW, drop 1.77% / 1.73% (estimates)
 
 The transmit lanes miss with ideal clocks because the forwarded clock's edge then leaves out the divider flop and its buffer, while the lanes count their launch flops' full output chain. They are judged from the clock tree on, where the routed partition meets them at both corners.

@@ -7,11 +7,12 @@ bb_hub,core_area_um2,146594
 bb_hub,die_area_um2,146594
 bb_hub,excepted_endpoints,632
 bb_hub,exceptions,24
-bb_hub,hold_slack_ns,-0.018258
+bb_hub,hold_slack_ns,-0.018292
 bb_hub,max_delays_ns,1
 bb_hub,multicycles,-1
 bb_hub,period_ns,1
-bb_hub,setup_slack_ns,-0.01913
+bb_hub,power_mw,130.806
+bb_hub,setup_slack_ns,-0.019119
 bb_hub,synth_cells,15550
 bb_hub,timed_endpoints,18578
 bb_hub,wire_length_um,870348
@@ -27,7 +28,7 @@ bb_port,hold_slack_ns,0.007146
 bb_port,max_delays_ns,1
 bb_port,multicycles,-1
 bb_port,period_ns,1
-bb_port,power_mw,8.57293
+bb_port,power_mw,8.50946
 bb_port,setup_slack_ns,0.004591
 bb_port,synth_cells,26149
 bb_port,timed_endpoints,35002
