@@ -99,6 +99,11 @@ Release runs
 
 The partition's release run ran from 01:31 to 02:16 and the top's from 02:16 to 03:16 UTC. Under the release bars an open item fails, so the top's two ``tool:`` rows, the transmit lanes in slack and the wells item in lvs, fail there with the figures of the whole run. Every other check of the top passed, drc, power, ir, levels and record among them (the run's figures lie within 2% of ``runs/signoff.csv``).
 
+Landing checks
+--------------
+
+``make test THREADS=8`` ran on a clean clone of commit 2886383 with an empty ``HOME``, from 03:19 to 03:47 UTC, and ended with ``test: every landing check passed``.
+
 Earlier clean build
 -------------------
 
