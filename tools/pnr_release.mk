@@ -122,3 +122,11 @@ eco-equiv-bb_port:
 	  EQUIV_NETLIST=$(ECO_PORT_RESULTS)/6_final.v EQUIV_STAGES=$(ECO_SYNTH)/stages EQUIV_WORK=$(ECO_BUILD)/equiv
 
 .PHONY: eco-equiv-bb_port
+
+# Picture of the changed partition, with the added unit marked
+eco-picture-bb_port:
+	QT_QPA_PLATFORM=offscreen $(ECO_PORT_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(abspath $(ECO_DIR)/picture.tcl) RUN_LOG_NAME_STEM=picture_eco \
+	  PICTURE_DEF=$(ECO_PORT_RESULTS)/6_final.def PICTURE_FILE=$(abspath runs/bb_port_eco_routed.png)
+
+.PHONY: eco-picture-bb_port
