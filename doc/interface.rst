@@ -339,6 +339,10 @@ The APB transfer that writes ``TABLE_WDATA`` or ``TABLE_READ`` ends after the ba
      - ``LAST_SEQ``
      - RO
      - Sequence number of the last complete round
+   * - 0x054
+     - ``CORRECTED``
+     - RO
+     - Returned words with a single-bit error, corrected (added in release 1.1; in 1.0 the offset is unmapped and reads 0)
    * - 0x060 + 4n
      - ``FRAME`` n
      - RO
@@ -352,7 +356,7 @@ The APB transfer that writes ``TABLE_WDATA`` or ``TABLE_READ`` ends after the ba
      - RW
      - Network n (0 to 7), output bit b (0 to 16): tap k in bits [5k+4:5k], k = 0 to 5
 
-Counters are 32 bits wide, wrap, and are cleared by core reset and by ``counter_clear``, which also clears ``LAT_MAX``. The latency of a round counts core cycles from the cycle that registers its detection events (cycle 0) to the cycle that registers its last corrected word. With ``NUM_HASH`` = 2 and no bank waits it is 10; the bound is 12.
+Counters are 32 bits wide, wrap, and are cleared by core reset and by ``counter_clear``, which also clears ``LAT_MAX``. ``CORRECTED`` counts every returned word whose syndrome equals one column of the code, a data bit or a check bit, whether the lookup then hits or misses. Uncorrectable and clean words are not counted in it. With ``NUM_HASH`` = 2 both lanes can return a corrected word in the same cycle, and each of them counts. The latency of a round counts core cycles from the cycle that registers its detection events (cycle 0) to the cycle that registers its last corrected word. With ``NUM_HASH`` = 2 and no bank waits it is 10; the bound is 12.
 
 A write to ``NET`` while ``decode_en`` is 1 ends with ``apb_pslverr`` = 1 and changes nothing. Set ``decode_en`` to 0, write the networks, then set it to 1 again. The first round after ``decode_en`` rises uses only whole networks.
 
@@ -370,6 +374,10 @@ Requests that meet
      - Each bank serves one lookup a cycle; the others wait, in order on each lane, and their returns are marked as having waited. Which lane goes first is free
    * - A round's lookups held back by bank conflicts while the port's next round starts
      - Allowed. With aligned boards the last return of a round can reach ``lkr_`` up to 15 cycles after the round's first request (16 with a table write between). Each lookup keeps its own round's sequence number, window and tag until it returns, so records and frame updates belong to the right round
+   * - ``counter_clear`` and returned words
+     - Timed at the partition's ports: the clear splits the returns where the ``cfg_req`` of the ``CTRL`` write reaches the partition (cycle c). A word on ``lkr_`` in cycle c or earlier is counted before the clear, so no counter holds it after the clear. A word in cycle c + 1 or later is counted after it. This holds for one or two corrected words in the same cycle, and ``HITS``, ``MISSES``, ``UNCORRECTABLE`` and ``CORRECTED`` split the returns alike
+   * - A read of a counter and returned words
+     - A read whose ``cfg_req`` reaches the partition in cycle r returns the count of words that reached ``lkr_`` up to cycle r - 2. Words in cycles r - 1 and r, one or two a cycle, are in the next read. This holds for ``CORRECTED`` as for ``HITS``, ``MISSES`` and ``UNCORRECTABLE``
    * - Several log sources in one cycle
      - Each source keeps its records; the order between sources is free
    * - A network write while decoding

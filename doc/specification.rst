@@ -53,6 +53,9 @@ Port partition
    * - ``bb_regs``
      - ``core_clk``
      - Configuration bus slave, control, counters and the lookup latency monitor
+   * - ``bb_corrected`` (release 1.1)
+     - ``core_clk``
+     - Counts corrected words for ``CORRECTED`` and adds the register to the read data, inside ``bb_regs``
 
 Top
 ~~~
@@ -946,3 +949,30 @@ Sizing
      - Target
 
 The first synthesis runs at ``NUM_HASH`` = 2. ``NUM_HASH`` is then set to the value from 2 to 4 whose partition comes nearest 25,000 cells, and the outlines above are recomputed from that run's figures. ``NUM_HASH`` is a package constant in ``bb_pkg``, because the top instantiates ``bb_port`` without overrides, and the ``ID`` register reports it. More engines also shorten hashing from 4 to 2 cycles, and the pins, wires and allocators are sized for the chosen count as shown above.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``CORRECTED`` (Interface, Registers) to every port. Nothing else that is seen at a pin or a register changes. The change is built as an ECO on the routed partition of release 1.0, so the sources, constraints and flow scripts of 1.0 stay as they are and still rebuild its databases. The RTL, testbench and reference model changes stand as patches in ``eco/corrected/``, which ``make eco-tree`` applies to a copy of the tree in ``build/eco/tree``.
+
+The unit ``bb_corrected`` reads only registers that release 1.0 already has. A word is corrected when the decoder's registered result is valid, its registered syndrome is not 0 and it is not uncorrectable, which is the syndrome equal to one column of the code. The count is added one cycle after the word, with a held increment of 0 to 2, as the other counters of ``bb_regs`` are, so that ``counter_clear`` and reads meet it exactly as they meet ``HITS``. Its read select is registered from the registered request and address, like ``bb_regs``'s own selects, and its value is ORed into the read data in front of the ``cfg_rdata`` register. Every other read returns 0 at offset 0x054, so the OR changes no other read.
+
+.. list-table:: Registers of the release 1.0 partition that the unit reads
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Unit input
+     - Register
+   * - ``result_valid``, ``result_syndrome``, ``result_uncorrectable`` of each lane
+     - ``u_lookup.g_decode[e].u_secded``: ``out_valid``, ``syndrome``, ``uncorrectable``
+   * - ``request``, ``request_write``, ``request_addr``
+     - ``u_regs``: ``request``, ``request_write``, ``request_addr``
+   * - ``counter_clear``
+     - ``u_regs.counter_clear``
+   * - ``rst_n``
+     - ``u_core_reset.hold_n[1]``, the core reset after its synchronizer
+   * - ``read_data_in``, ``read_data_out``
+     - The D net and D pin of ``u_regs.cfg_rdata``
+
+The ECO's layout stage adds the unit's cells as synthesis gives them for the unit alone, under ``u_regs/u_corrected``. Each cell starts at the mean place of the registers and cells that it joins, and only the new cells are legalised. An input takes the nearest net of the register's buffer tree that carries its value, or an added inverter on the nearest complement, since ASAP7's scan flop has only an inverted output. The 35 flops take the nearest ungated ``core_clk`` leaves, at most six on a leaf, and join chain 0 as scan flops ahead of the nearest rising-edge flop of that chain. The unit is synthesized for 750 ps, because in a routed layout only resizing can repair it.
+

@@ -27,3 +27,28 @@ $(ECO_TREE)/applied.stamp: $(ECO_PATCHES) $(ECO_TREE_INPUTS)
 eco-tree: $(ECO_TREE)/applied.stamp
 
 .PHONY: eco-tree
+
+# Every own check on the die of release 1.1: the changed partition in the
+# released top, with the patched sources where a check reads RTL
+eco-checks:
+	$(MAKE) --no-print-directory checks CHECKS=$(ECO_BUILD)/checks CHECK_POPPY=$(ECO_BUILD)/checks/poppy \
+	  BB_PORT_RESULTS=$(ECO_PORT_RESULTS) HUB_RESULTS=$(ECO_HUB_RESULTS) BB_PORT_NETLIST=$(ECO_SYNTH)/bb_port.v \
+	  PORT_LEF=$(ECO_PORT_VIEWS)/bb_port.lef CHECK_HUB_FILES=$(ECO_TREE)/bb_hub.f \
+	  CHECK_TARGETS="$(CHECK_TARGETS) check-top-unchanged" RELEASED_HUB_DEF=$(HUB_RESULTS)/6_final.def
+
+# The top's own layout of release 1.1 is that of release 1.0, byte for byte.
+# The sign-off command's frozen check refuses a start equal to the final
+# layout, so it compares the top's netlist alone, and this check stands in
+# for placement, pins, outline and wires.
+RELEASED_HUB_DEF ?= $(HUB_RESULTS)/6_final.def
+check-top-unchanged:
+	@echo "== top_unchanged: $(HUB_RESULTS)/6_final.def against $(RELEASED_HUB_DEF)"
+	@test -s $(RELEASED_HUB_DEF) || { echo "check top_unchanged FAIL  no released DEF $(RELEASED_HUB_DEF)"; exit 1; }
+	@test -s $(HUB_RESULTS)/6_final.def || { echo "check top_unchanged FAIL  no DEF $(HUB_RESULTS)/6_final.def"; exit 1; }
+	@if cmp -s $(RELEASED_HUB_DEF) $(HUB_RESULTS)/6_final.def; then \
+	  echo "check top_unchanged            pass  $$(grep -c '' $(HUB_RESULTS)/6_final.def) lines equal"; \
+	else \
+	  echo "check top_unchanged            FAIL  $$(cmp $(RELEASED_HUB_DEF) $(HUB_RESULTS)/6_final.def | head -1)"; exit 1; \
+	fi
+
+.PHONY: eco-checks check-top-unchanged

@@ -31,7 +31,7 @@ define HANDOFF_CHECK
 import hashlib, json, os, re, sys
 import klayout.db as db
 
-handoff, hub_layout, port_def, signoff = sys.argv[1:5]
+handoff, hub_layout, port_def, signoff, port_run, hub_run = sys.argv[1:7]
 hub_gds = os.path.join(handoff, "gds", "bb_hub.gds")
 failed = 0
 
@@ -55,8 +55,9 @@ empty = sorted({inst.cell.name for inst in cells if inst.cell.is_empty()})
 verdict("gds partition cells", len(cells) == components and not empty,
         f"{len(cells)} cells in bb_port, {components} components in its DEF, {len(empty)} empty masters")
 
-for level, gds in (("bb_port", os.path.join(os.path.dirname(port_def), "6_final.gds")), ("bb_hub", hub_layout)):
-    folder = os.path.join(signoff, level)
+port_gds = os.path.join(os.path.dirname(port_def), "6_final.gds")
+for level, run, gds in (("bb_port", port_run, port_gds), ("bb_hub", hub_run, hub_layout)):
+    folder = os.path.join(signoff, run)
     report = os.path.join(folder, "report.json")
     marker = os.path.join(folder, ".signoff")
     if os.path.exists(report):
@@ -82,8 +83,21 @@ sys.exit(failed)
 endef
 export HANDOFF_CHECK
 
+# Release 1.1 ships: the changed partition, and the released top with its
+# views and GDS written again around it. make handoff-1.0 gives release 1.0.
+handoff:
+	$(MAKE) --no-print-directory handoff-folder HUB_FLOW_DIR=$(ECO_HUB_WORK) PORT_VIEWS=$(ECO_PORT_VIEWS) \
+	  PORT_GDS=$(ECO_PORT_RESULTS)/6_final.gds BB_PORT_RESULTS=$(ECO_PORT_RESULTS) \
+	  HANDOFF_RUNS="bb_port_eco bb_hub_eco" HANDOFF_RELEASE=1.1
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-folder HANDOFF_RUNS="bb_port bb_hub" HANDOFF_RELEASE=1.0
+
+HANDOFF_RUNS ?= bb_port bb_hub
+HANDOFF_RELEASE ?= 1.0
+
 # Copy the views into the folder and list them with their checksums
-handoff: views-bb_hub
+handoff-folder: views-bb_hub
 	@echo "== handoff: $(HANDOFF)"
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/constraints
@@ -121,18 +135,18 @@ handoff: views-bb_hub
 	exit $$failed; } | tee -a $(HANDOFF)/CHECKS
 
 	@echo "== handoff: merged GDS and sign-off runs"
-	$(PYTHON_EXE) -c "$$HANDOFF_CHECK" $(HANDOFF) $(HUB_RESULTS)/6_final.gds $(BB_PORT_RESULTS)/6_final.def $(abspath $(SIGNOFF_OUT)) \
+	$(PYTHON_EXE) -c "$$HANDOFF_CHECK" $(HANDOFF) $(HUB_RESULTS)/6_final.gds $(BB_PORT_RESULTS)/6_final.def $(abspath $(SIGNOFF_OUT)) $(HANDOFF_RUNS) \
 	  | tee -a $(HANDOFF)/CHECKS
 
 	@echo "== handoff: list"
 	@commit=$$(git rev-parse HEAD); \
 	changed=$$(git status --porcelain --untracked-files=no | wc -l); \
-	{ echo "Bowerbird-SDH hand-off views"; \
+	{ echo "Bowerbird-SDH hand-off views, release $(HANDOFF_RELEASE)"; \
 	  echo "Written by make handoff (mk/handoff.mk, tools/handoff.mk) on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  if [ $$changed -eq 0 ]; then echo "Commit: $$commit, clean tree"; \
 	  else echo "Commit: $$commit, tree dirty ($$changed tracked files changed)"; fi; \
 	  echo "Build: $(abspath $(BUILD)), top layout of $$(date -u -r $(HUB_RESULTS)/6_final.odb '+%Y-%m-%d %H:%M'), partition layout of $$(date -u -r $(BB_PORT_RESULTS)/6_final.odb '+%Y-%m-%d %H:%M')"; \
-	  echo "Sign-off runs: $(abspath $(SIGNOFF_OUT))/bb_hub, $(abspath $(SIGNOFF_OUT))/bb_port"; \
+	  echo "Sign-off runs: $(addprefix $(abspath $(SIGNOFF_OUT))/,$(HANDOFF_RUNS))"; \
 	  echo "SPEF: one extraction corner, since the kit's extraction rules hold one RC set; it serves SS, TT and FF"; \
 	  echo "Checks: CHECKS in this folder"; \
 	  echo "Constraints: func and shift of each level; they source constraints/*.sdc from this folder and $(HANDOFF_SDC_HELPER) from the sign-off command's installation"; \
@@ -157,4 +171,4 @@ PIN_MAP_LAYOUT ?=
 pin-map:
 	python3 scripts/pin_map.py --def $(HUB_RESULTS)/6_final.def --out $(PIN_MAP) $(if $(PIN_MAP_LAYOUT),--layout "$(PIN_MAP_LAYOUT)")
 
-.PHONY: handoff lane-table pin-map
+.PHONY: handoff handoff-1.0 handoff-folder lane-table pin-map

@@ -17,10 +17,13 @@ lib = { slow = "build/eco/bb_port/flow/views/bb_port_ss.lib", typical = "build/e
 report = "build/signoff/bb_port_eco/report.json"
 
 # Only the partition's content changes: the top keeps its own netlist,
-# placement, clock tree, pins and outline from release 1.0
+# placement, clock tree, pins and outline from release 1.0. The check refuses
+# a start layout equal to the final one, which the top's is, so it starts
+# from the released netlist, and make eco-checks compares the two DEFs byte
+# for byte (check-top-unchanged) for placement, pins, outline and wires.
 [frozen]
-start = "build/bb_hub/flow/results/asap7/bb_hub/base/6_final.def"
-keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
+start = "build/bb_hub/flow/results/asap7/bb_hub/base/6_final.v"
+keep = ["ports", "netlist", "clock_tree"]
 reason = "release 1.1 changes the content of the partition alone"
 
 [[goal]]
@@ -33,12 +36,4 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
 max = 0
