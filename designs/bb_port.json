@@ -58,7 +58,10 @@
       "+test=core_reset +seed=5 +verilator+rand+reset+2",
       "+test=link_reset +seed=6",
       "+test=port0 +seed=7",
-      "+test=table_reset +seed=8"
+      "+test=table_reset +seed=8",
+      "+test=reset_alone +seed=9",
+      "+test=reset_alone +seed=15",
+      "+test=reset_alone +seed=19"
     ],
     "files": [
       "rtl/bb_lane_queue.sv",

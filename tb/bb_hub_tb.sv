@@ -861,9 +861,11 @@ module bb_hub_tb;
     end
   endtask
 
-  // Run apb_clk at 5 ns for table and network loads, and for reads whose position in a packet matters, where the
-  // run allows it. The crossing into core_clk is a four-phase handshake that holds at any ratio, and these steps
-  // judge no APB timing. The reset runs and the workload run keep 10 ns throughout.
+  // Run apb_clk at 5 ns for table and network loads, for reads whose position in a packet matters, and for the
+  // register reads after a single reset, where the run allows it. The crossing into core_clk is a four-phase
+  // handshake that holds at any ratio, and these steps judge no APB timing. The workload, core_reset, link_reset and
+  // table_reset runs keep 10 ns throughout, and the single resets keep it from before each reset to the first
+  // transfer after it.
   bit apb_fast_allowed = 1'b0;
 
   task automatic fast_apb(bit fast);
@@ -1321,67 +1323,70 @@ module bb_hub_tb;
 
   // Every kind of link error on one board, between good rounds
   task automatic link_errors(int port, int rounds);
-    int wanted [8];
     for (int r = 0; r < rounds; r++) begin
-      int kind;
-      kind = (r % 4 == 2) ? (port + r / 4) % 9 : 9;
       pace(port);
-      case (kind)
-        0: begin
-          // Bad check, then the same round again
-          push_packet(port, gen_seq[port] + 16'd1, gen_meas[port] ^ random_events(), 1'b1);
-          next_round(port, random_events());
-        end
-        1: begin
-          // Bad check, so the next good round is lost
-          push_packet(port, gen_seq[port] + 16'd1, gen_meas[port] ^ random_events(), 1'b1);
-          lost_round(port, gen_seq[port] + 16'd2);
-        end
-        2: begin
-          // Frame bits 01 or 10 between packets
-          push_beat(port, 16'(random.next32()), random.chance(50) ? 2'b01 : 2'b10);
-          next_round(port, random_events());
-        end
-        3: begin
-          // Idle beat where beat 0 is due
-          push_beat(port, 16'(random.next32()), 2'b00);
-          next_round(port, random_events());
-        end
-        4: begin
-          // Packet cut short by the next one
-          logic [127:0] bits;
-          int length;
-          bits = seal_packet({gen_seq[port] + 16'd1, gen_meas[port]});
-          length = random.range(1, 7);
-          for (int k = 0; k < length; k++) begin
-            push_beat(port, bits[16 * k +: 16], k == 0 ? 2'b11 : 2'b00);
-          end
-          next_round(port, random_events());
-        end
-        5: begin
-          // Frame bits 10 inside a packet, then the rest of it
-          logic [127:0] bits;
-          int cut;
-          bits = seal_packet({gen_seq[port] + 16'd1, gen_meas[port]});
-          cut = random.range(1, 7);
-          for (int k = 0; k < 8; k++) begin
-            push_beat(port, bits[16 * k +: 16], k == 0 ? 2'b11 : (k == cut ? 2'b10 : 2'b00));
-          end
-          next_round(port, random_events());
-        end
-        6: lost_round(port, gen_seq[port] + 16'(random.range(2, 9)));
-        7: lost_round(port, gen_seq[port] - 16'(random.range(0, 3)));
-        8: begin
-          // Misses on X and Z of patch 0, then a lost round
-          for (int j = 0; j < 8; j++) begin
-            wanted[j] = j < 2 ? 1 : 4;
-          end
-          next_round(port, events_for(port, wanted));
-          lost_round(port, gen_seq[port] + 16'd3);
-        end
-        default: next_round(port, random_events());
-      endcase
+      link_error(port, (r % 4 == 2) ? (port + r / 4) % 9 : 9);
     end
+  endtask
+
+  // One link error of the given kind, or a good round for kind 9
+  task automatic link_error(int port, int kind);
+    int wanted [8];
+    case (kind)
+      0: begin
+        // Bad check, then the same round again
+        push_packet(port, gen_seq[port] + 16'd1, gen_meas[port] ^ random_events(), 1'b1);
+        next_round(port, random_events());
+      end
+      1: begin
+        // Bad check, so the next good round is lost
+        push_packet(port, gen_seq[port] + 16'd1, gen_meas[port] ^ random_events(), 1'b1);
+        lost_round(port, gen_seq[port] + 16'd2);
+      end
+      2: begin
+        // Frame bits 01 or 10 between packets
+        push_beat(port, 16'(random.next32()), random.chance(50) ? 2'b01 : 2'b10);
+        next_round(port, random_events());
+      end
+      3: begin
+        // Idle beat where beat 0 is due
+        push_beat(port, 16'(random.next32()), 2'b00);
+        next_round(port, random_events());
+      end
+      4: begin
+        // Packet cut short by the next one
+        logic [127:0] bits;
+        int length;
+        bits = seal_packet({gen_seq[port] + 16'd1, gen_meas[port]});
+        length = random.range(1, 7);
+        for (int k = 0; k < length; k++) begin
+          push_beat(port, bits[16 * k +: 16], k == 0 ? 2'b11 : 2'b00);
+        end
+        next_round(port, random_events());
+      end
+      5: begin
+        // Frame bits 10 inside a packet, then the rest of it
+        logic [127:0] bits;
+        int cut;
+        bits = seal_packet({gen_seq[port] + 16'd1, gen_meas[port]});
+        cut = random.range(1, 7);
+        for (int k = 0; k < 8; k++) begin
+          push_beat(port, bits[16 * k +: 16], k == 0 ? 2'b11 : (k == cut ? 2'b10 : 2'b00));
+        end
+        next_round(port, random_events());
+      end
+      6: lost_round(port, gen_seq[port] + 16'(random.range(2, 9)));
+      7: lost_round(port, gen_seq[port] - 16'(random.range(0, 3)));
+      8: begin
+        // Misses on X and Z of patch 0, then a lost round
+        for (int j = 0; j < 8; j++) begin
+          wanted[j] = j < 2 ? 1 : 4;
+        end
+        next_round(port, events_for(port, wanted));
+        lost_round(port, gen_seq[port] + 16'd3);
+      end
+      default: next_round(port, random_events());
+    endcase
   endtask
 
   // Every corrupted word must have been looked up
@@ -2533,6 +2538,535 @@ module bb_hub_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Each reset alone at its minimum length, from a state reached by seeded random traffic and transfers, with the
+  // first transfer in the first apb_clk cycle that the reset allows
+  bit rough_traffic;
+  bit [7:0] links_held;
+  bit networks_lost;
+  bit net_written [8][8][17];
+  int spare_words [$];
+
+  task automatic test_reset_alone();
+    int misses [$];
+    int order [3];
+    bit [7:0] decoding;
+    hub_model.done_late_ns = 80.0;
+    setup_boards_locked();
+    misses.push_back(random.range(1, 7));
+    bring_up(3, 2, 8'h11 | (8'h01 << random.range(1, 7)), misses);
+    rough_traffic = 1'b0;
+    links_held = '0;
+    networks_lost = 1'b0;
+    foreach (net_written[i, n, b]) begin
+      net_written[i][n][b] = 1'b0;
+    end
+
+    // Decoding on a random set of ports, then traffic on every board
+    decoding = 8'(random.next32());
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      if (decoding[i]) begin
+        apb_write(port_address(i, REG_CTRL), 32'd1);
+      end
+    end
+    start_rough(8'hFF, now_ns() + 20.0);
+
+    // Draw the order of the three resets, each after its own stretch of random activity
+    order = '{0, 1, 2};
+    for (int k = 2; k > 0; k--) begin
+      int other;
+      int keep;
+      other = random.range(0, k);
+      keep = order[k];
+      order[k] = order[other];
+      order[other] = keep;
+    end
+    foreach (order[k]) begin
+      random_activity();
+      case (order[k])
+        0: core_reset_alone();
+        1: apb_reset_alone();
+        default: link_reset_alone();
+      endcase
+    end
+    u_log.ready_percent = 100;
+    stop_boards(8'hFF);
+    finish_traffic(60);
+  endtask
+
+  // Start boards on a new session: a reference and three rounds without events, which a link that is still
+  // coming up may take in any number, then rounds with link errors mixed in. The new session's sequence number
+  // never follows the old one.
+  task automatic start_rough(bit [7:0] ports, real t_go);
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      if (ports[i]) begin
+        gen_stop[i] = 1'b0;
+        gen_busy[i] = 1'b1;
+        fork
+          automatic int port = i;
+          begin
+            wait_slot(port, t_go + ((ports == (8'h01 << port)) ? 0.0 : 4.0 * real'(port % 4)));
+            reference_round(port, gen_seq[port] + 16'(random.range(2, 30000)),
+                            {random.next32(), random.next32(), random.next32()});
+            repeat (3) begin
+              next_round(port, 96'd0);
+            end
+            rough_board(port);
+          end
+        join_none
+      end
+    end
+  endtask
+
+  // Rounds until stopped, one in ten a link error while the traffic may be rough
+  task automatic rough_board(int port);
+    while (!gen_stop[port]) begin
+      pace(port);
+      if (rough_traffic && !gen_quiet[port] && random.chance(10)) begin
+        link_error(port, random.range(0, 7));
+      end else begin
+        next_round(port, gen_quiet[port] ? 96'd0 : random_events());
+      end
+    end
+    gen_busy[port] = 1'b0;
+  endtask
+
+  // Random traffic and transfers for a number of core cycles drawn from the seed
+  task automatic random_activity();
+    real t_end;
+    int cycles;
+    int transfers;
+    bit [7:0] idle;
+
+    // Networks and decoding back after a core reset
+    if (networks_lost) begin
+      bit [7:0] decoding;
+      fast_apb(1'b1);
+      load_networks(-1);
+      fast_apb(1'b0);
+      foreach (net_written[i, n, b]) begin
+        net_written[i][n][b] = 1'b0;
+      end
+      decoding = 8'(random.next32());
+      go_quiet(8'hFF);
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        if (decoding[i]) begin
+          apb_write(port_address(i, REG_CTRL), 32'd1);
+        end
+      end
+      end_quiet(8'hFF);
+      networks_lost = 1'b0;
+    end
+
+    // Restart boards that stopped for a link reset no longer held
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      idle[i] = !gen_busy[i] && !links_held[i];
+    end
+    if (idle != 0) begin
+      start_rough(idle, now_ns() + 20.0);
+    end
+
+    rough_traffic = 1'b1;
+    u_log.ready_percent = random.chance(50) ? 100 : random.range(50, 90);
+    cycles = random.range(400, 1200);
+    t_end = now_ns() + real'(cycles) * core_period_ns;
+    transfers = u_apb.transfers;
+    while (now_ns() < t_end) begin
+      random_transfer();
+      #(random.range(0, 30) * 1ns);
+    end
+    note($sformatf("%0d core cycles of random traffic with %0d transfers: links held %02h, log ready %0d%%", cycles,
+                   u_apb.transfers - transfers, links_held, u_log.ready_percent));
+  endtask
+
+  // One transfer of a random kind, or the few that a table access or a change of decode_en needs
+  task automatic random_transfer();
+    int kind;
+    int port;
+    kind = random.range(0, 99);
+    port = random.range(0, NUM_PORTS - 1);
+    if (kind < 20) begin
+      // Write a word that no lookup reads, sometimes through a new error mask
+      int address;
+      logic [38:0] mask;
+      address = 1024 * random.range(0, 1) + random.range(64, 1023);
+      mask = random.chance(30) ? 39'({random.next32(), random.next32()}) : current_mask;
+      write_word(address, 25'(random.next32()), 7'(random.next32()), mask);
+      spare_words.push_back(address);
+    end else if (kind < 30) begin
+      read_back(stored_word(), random.range(0, 7));
+    end else if (kind < 42) begin
+      int hub_offsets [8] = '{HUB_ID, HUB_LINK_RESET, HUB_TABLE_ADDR, HUB_ERRMASK_LO, HUB_ERRMASK_HI, HUB_RDATA_LO,
+                              HUB_RDATA_HI, 'h100};
+      apb_check(16'(hub_offsets[random.range(0, 7)]));
+    end else if (kind < 62) begin
+      apb_check(port_register(port));
+    end else if (kind < 74) begin
+      // Write a network word of one port or of all; ports that decode refuse it
+      int n;
+      int b;
+      int target;
+      n = random.range(0, 7);
+      b = random.range(0, HASH_OUT_BITS - 1);
+      target = random.chance(25) ? -1 : port;
+      apb_write(net_address(target, n, b), 32'(random.next32()) & 32'h3FFF_FFFF);
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        if ((target < 0 || target == i) && !hub_model.ports[i].decode_en) begin
+          net_written[i][n][b] = 1'b1;
+        end
+      end
+    end else if (kind < 80) begin
+      apb_write(port_address(port, REG_CTRL), {29'd0, 1'b1, 1'b0, hub_model.ports[port].decode_en});
+    end else if (kind < 87) begin
+      // Turn decoding over between rounds without events, with the layout's networks back first
+      bit enable;
+      enable = !hub_model.ports[port].decode_en;
+      if (enable) begin
+        restore_networks(port);
+      end
+      go_quiet(8'h01 << port);
+      apb_write(port_address(port, REG_CTRL), {31'd0, enable});
+      end_quiet(8'h01 << port);
+    end else if (kind < 94) begin
+      // Hold a stopped board's link in reset, or release it and start a new session
+      if (links_held[port]) begin
+        links_held[port] = 1'b0;
+        apb_write(16'h0000 + HUB_LINK_RESET, {24'd0, links_held});
+        start_rough(8'h01 << port, now_ns());
+      end else if ($countones(links_held) < 3) begin
+        stop_boards(8'h01 << port);
+        #(random.range(0, 60) * 1ns);
+        links_held[port] = 1'b1;
+        apb_write(16'h0000 + HUB_LINK_RESET, {24'd0, links_held});
+      end
+    end else begin
+      logic [38:0] mask;
+      mask = 39'({random.next32(), random.next32()});
+      apb_write(16'h0000 + HUB_ERRMASK_LO, mask[31:0]);
+      apb_write(16'h0000 + HUB_ERRMASK_HI, {25'd0, mask[38:32]});
+      current_mask = mask;
+    end
+  endtask
+
+  // A word written at power-up or at random
+  function automatic int stored_word();
+    if (spare_words.size() == 0 || random.chance(30)) begin
+      return 1024 * random.range(0, 1) + random.range(0, (1 << address_width) - 1);
+    end
+    return spare_words[random.range(0, spare_words.size() - 1)];
+  endfunction
+
+  // A random register of a port
+  function automatic logic [15:0] port_register(int port);
+    case (random.range(0, 8))
+      0: return port_address(port, REG_CTRL);
+      1: return port_address(port, REG_STATUS);
+      2: return port_address(port, REG_LAT_MAX);
+      3: return port_address(port, REG_LAST_SEQ);
+      4: return port_address(port, REG_BRANCH);
+      5: return port_address(port, REG_FRAME + 4 * random.range(0, 7));
+      6: return port_address(port, REG_LOG_DROP + 4 * random.range(0, LOG_SOURCES - 1));
+      7: return layout_net_address(port);
+      default: return port_address(port, counter_offset(random.range(0, COUNTERS - 1)));
+    endcase
+  endfunction
+
+  // A network word of a port that the layout uses
+  function automatic logic [15:0] layout_net_address(int port);
+    int n;
+    int b;
+    do begin
+      n = random.range(0, 7);
+    end while (!layout_nets[n]);
+    do begin
+      b = random.range(0, HASH_OUT_BITS - 1);
+    end while (!layout_used[b]);
+    return net_address(port, n, b);
+  endfunction
+
+  task automatic restore_networks(int port);
+    for (int n = 0; n < 8; n++) begin
+      for (int b = 0; b < HASH_OUT_BITS; b++) begin
+        if (net_written[port][n][b]) begin
+          apb_write(net_address(port, n, b), {2'b00, layout_net[n][b]});
+          net_written[port][n][b] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // The first transfer after a reset, started in the first apb_clk cycle that the hub allows
+  task automatic first_access(logic [15:0] address, real t_ready);
+    logic [31:0] data;
+    logic error;
+    real t0;
+    real t1;
+    int cycles;
+    wait_until(t_ready);
+    u_apb.transfer(1'b0, address, 32'd0, data, error, t0, t1, cycles);
+    if (t0 <= t_ready || t0 > t_ready + 1.5 * apb_period_ns + 0.001) begin
+      bench_fatal($sformatf("first transfer after the reset started at %0.3f ns, the hub was ready at %0.3f ns", t0,
+                            t_ready));
+    end
+    note($sformatf("first transfer, read %04h from %0.3f ns (%0.3f ns after ready): %08h", address, t0, t0 - t_ready,
+                   data));
+    if (error !== 1'b0) begin
+      bench_error($sformatf("first transfer after the reset, a read of %04h, ends with pslverr %b", address, error));
+    end else begin
+      hub_model.apb_read(address, data, t0, t1);
+    end
+  endtask
+
+  // Every register of a port, with every network word written at random and two that the layout uses
+  task automatic check_port(int port);
+    check_state(port, 1'b1);
+    check_counters(port);
+    check_drops(port);
+    for (int n = 0; n < 8; n++) begin
+      for (int b = 0; b < HASH_OUT_BITS; b++) begin
+        if (net_written[port][n][b]) begin
+          apb_check(net_address(port, n, b));
+        end
+      end
+    end
+    repeat (2) begin
+      apb_check(layout_net_address(port));
+    end
+  endtask
+
+  // A frame word that held corrections, then the branch bits, a counter, CTRL or a network word
+  task automatic glance_port(int port, logic [199:0] frame_before);
+    int n;
+    n = random.range(0, 7);
+    for (int k = 0; k < 8; k++) begin
+      if (frame_before[25 * k +: 25] != 0) begin
+        n = k;
+      end
+    end
+    apb_check(port_address(port, REG_FRAME + 4 * n));
+    case (random.range(0, 3))
+      0: apb_check(port_address(port, REG_BRANCH));
+      1: apb_check(port_address(port, counter_offset(random.range(0, COUNTERS - 1))));
+      2: apb_check(port_address(port, REG_CTRL));
+      default: apb_check(layout_net_address(port));
+    endcase
+  endtask
+
+  // Every hub register
+  task automatic check_hub();
+    apb_check(16'h0000 + HUB_ID);
+    apb_check(16'h0000 + HUB_LINK_RESET);
+    apb_check(16'h0000 + HUB_TABLE_ADDR);
+    apb_check(16'h0000 + HUB_ERRMASK_LO);
+    apb_check(16'h0000 + HUB_ERRMASK_HI);
+    apb_check(16'h0000 + HUB_RDATA_LO);
+    apb_check(16'h0000 + HUB_RDATA_HI);
+  endtask
+
+  // A port whose frame held corrections, if any did
+  function automatic int port_with_frame(logic [199:0] frame_before [8]);
+    int port;
+    port = random.range(0, NUM_PORTS - 1);
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      if (frame_before[(port + k) % NUM_PORTS] != 0) begin
+        return (port + k) % NUM_PORTS;
+      end
+    end
+    return port;
+  endfunction
+
+  function automatic real core_phase(real t);
+    return t - core_period_ns * ($floor(t / core_period_ns - 0.5) + 0.5);
+  endfunction
+
+  // Core reset alone, 50 ns from a random time, while every board sends clean rounds
+  task automatic core_reset_alone();
+    logic [199:0] frame_before [8];
+    logic [15:0] first [$];
+    int port;
+    rough_traffic = 1'b0;
+    #(100ns);
+    wait_until(now_ns() + random.uniform(0.0, apb_period_ns));
+    if (apb_rst_n !== 1'b1) begin
+      bench_fatal("APB reset asserted at the core reset alone");
+    end
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      frame_before[i] = hub_model.ports[i].frame;
+    end
+    port = port_with_frame(frame_before);
+    note($sformatf("core reset alone, core_clk phase %0.3f ns: LINK_RESET %02h, TABLE_ADDR %03h, error mask %010h",
+                   core_phase(now_ns()), links_held, hub_model.table_addr, hub_model.errmask));
+    assert_core_reset();
+    #(50ns);
+    release_core_reset();
+    links_held = '0;
+    networks_lost = 1'b1;
+    next_address = '0;
+    current_mask = '0;
+
+    // First transfer to a register that the reset cleared
+    first.push_back(16'h0000 + HUB_LINK_RESET);
+    first.push_back(16'h0000 + HUB_TABLE_ADDR);
+    first.push_back(16'h0000 + HUB_ERRMASK_LO);
+    first.push_back(port_address(port, REG_CTRL));
+    first.push_back(port_address(port, REG_BRANCH));
+    first.push_back(port_address(port, counter_offset(CNT_HITS)));
+    first.push_back(layout_net_address(port));
+    first_access(first[random.range(0, first.size() - 1)], ready_time());
+
+    // Every register of the hub and of one port, some of every other port, and stored words
+    fast_apb(1'b1);
+    check_hub();
+    check_port(port);
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      if (i != port) begin
+        glance_port(i, frame_before[i]);
+      end
+    end
+    repeat (3) begin
+      read_back(stored_word(), random.range(0, 7));
+    end
+    fast_apb(1'b0);
+  endtask
+
+  // APB reset alone, 50 ns from a random time, with a write in the reset that must be refused and have no effect
+  task automatic apb_reset_alone();
+    logic [199:0] frame_before [8];
+    logic [15:0] first [$];
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic error;
+    real t_fall;
+    real t0;
+    real t1;
+    int cycles;
+    int port;
+    wait_until(now_ns() + apb_period_ns + random.uniform(0.0, 2.0 * apb_period_ns));
+    if (core_rst_n !== 1'b1) begin
+      bench_fatal("core reset asserted at the APB reset alone");
+    end
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      frame_before[i] = hub_model.ports[i].frame;
+    end
+    port = port_with_frame(frame_before);
+    value = ~hub_model.errmask[31:0];
+    t_fall = now_ns();
+    note($sformatf("APB reset alone, core_clk phase %0.3f ns: LINK_RESET %02h, TABLE_ADDR %03h, error mask %010h",
+                   core_phase(t_fall), links_held, hub_model.table_addr, hub_model.errmask));
+    apb_rst_n = 1'b0;
+    fork
+      begin
+        wait (apb_reset_edges >= 2);
+        u_apb.transfer(1'b1, 16'h0000 + HUB_ERRMASK_LO, value, rdata, error, t0, t1, cycles);
+      end
+      begin
+        #(50ns);
+        release_apb_reset();
+      end
+    join
+    if (error !== 1'b1 || rdata !== 32'd0 || t1 > t_fall + 50.001) begin
+      bench_error($sformatf("write in APB reset from %0.2f to %0.2f ns ended with pslverr %b prdata %08h", t0, t1, error,
+                            rdata));
+    end
+
+    // First transfer to a register that the reset kept
+    first.push_back(16'h0000 + HUB_LINK_RESET);
+    first.push_back(16'h0000 + HUB_TABLE_ADDR);
+    first.push_back(16'h0000 + HUB_ERRMASK_LO);
+    first.push_back(16'h0000 + HUB_RDATA_LO);
+    first.push_back(port_address(port, REG_CTRL));
+    first.push_back(port_address(port, REG_FRAME + 4 * random.range(0, 7)));
+    first.push_back(port_address(port, counter_offset(CNT_ROUNDS_RX)));
+    first.push_back(layout_net_address(port));
+    first_access(first[random.range(0, first.size() - 1)], ready_time());
+
+    // Every register of the hub and of one port, a frame word of every other port, and a stored word
+    fast_apb(1'b1);
+    check_hub();
+    check_port(port);
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      if (i != port) begin
+        apb_check(port_address(i, REG_FRAME + 4 * random.range(0, 7)));
+      end
+    end
+    read_back(stored_word(), random.range(0, 7));
+    fast_apb(1'b0);
+  endtask
+
+  // LINK_RESET of one port alone, set and cleared by back-to-back writes. The board stops first and starts a new
+  // session after the reset. With the board sending through so short a reset, the link would be down for no packet
+  // that the model can name, so a reset with no effect would pass.
+  task automatic link_reset_alone();
+    logic [15:0] first [$];
+    logic [31:0] status;
+    bit decoding;
+    bit failed;
+    real t_end;
+    int port;
+    int start;
+
+    // Draw whether the port decodes, and take a port in that state where one is free
+    decoding = random.chance(50);
+    start = random.range(0, NUM_PORTS - 1);
+    port = -1;
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      int candidate;
+      candidate = (start + k) % NUM_PORTS;
+      if (port < 0 && !links_held[candidate] && hub_model.ports[candidate].decode_en == decoding) begin
+        port = candidate;
+      end
+    end
+    if (port < 0) begin
+      do begin
+        port = random.range(0, NUM_PORTS - 1);
+      end while (links_held[port]);
+    end
+    rough_traffic = 1'b0;
+    #(100ns);
+    stop_boards(8'h01 << port);
+    #(random.range(0, 60) * 1ns);
+    note($sformatf("link reset of port %0d alone, decoding %0d: LINK_RESET %02h", port, hub_model.ports[port].decode_en,
+                   links_held));
+    apb_write(16'h0000 + HUB_LINK_RESET, {24'd0, links_held | (8'h01 << port)});
+
+    // The set acted before its write ended, and the slave samples the clear no earlier than the apb_clk edge a
+    // period later. The receive domain takes a reset within three of its edges and holds it for four, so it is
+    // surely in reset between those two times plus three board periods.
+    hub_model.receive_held(port, now_ns() + 3.0 * board_period_ns[port],
+                           now_ns() + apb_period_ns + 3.0 * board_period_ns[port]);
+    apb_write(16'h0000 + HUB_LINK_RESET, {24'd0, links_held});
+    t_end = now_ns();
+
+    // First transfer, back to back, to a register that the reset kept
+    first.push_back(port_address(port, REG_CTRL));
+    first.push_back(port_address(port, REG_LAST_SEQ));
+    first.push_back(port_address(port, REG_BRANCH));
+    first.push_back(port_address(port, REG_FRAME + 4 * random.range(0, 7)));
+    first.push_back(port_address(port, counter_offset(CNT_HITS)));
+    first.push_back(port_address(port, counter_offset(CNT_LOST)));
+    first.push_back(layout_net_address(port));
+    first_access(first[random.range(0, first.size() - 1)], t_end);
+
+    // The link is up with no packet since, so the port holds no reference
+    wait_until(t_end + 60.0);
+    raw_read(port_address(port, REG_STATUS), status, failed);
+    if (!failed && status !== 32'h1) begin
+      bench_error($sformatf("port %0d STATUS reads %08h with its link up and no packet since the link reset", port,
+                            status));
+    end
+
+    // A new session, whose first packet must become the reference without a lost round
+    start_rough(8'h01 << port, now_ns());
+    fast_apb(1'b1);
+    check_port(port);
+    apb_check(16'h0000 + HUB_LINK_RESET);
+    fast_apb(1'b0);
+    raw_read(port_address(port, REG_STATUS), status, failed);
+    if (!failed && status !== 32'h3) begin
+      bench_error($sformatf("port %0d STATUS reads %08h in the new session", port, status));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Verdict
   initial begin
     core_rst_n = 1'b0;
@@ -2573,7 +3107,7 @@ module bb_hub_tb;
 
     // Keep the workload run at the signed-off apb_clk period, because its activity gives the power
     apb_fast_allowed = (test_name == "aligned" || test_name == "errors" || test_name == "netwrite" ||
-                  test_name == "port0");
+                  test_name == "port0" || test_name == "reset_alone");
     case (test_name)
       "workload": test_workload(1'b0);
       "aligned": test_workload(1'b1);
@@ -2583,6 +3117,7 @@ module bb_hub_tb;
       "link_reset": test_link_reset();
       "port0": test_port0();
       "table_reset": test_table_reset();
+      "reset_alone": test_reset_alone();
       default: bench_fatal($sformatf("unknown test %s", test_name));
     endcase
 

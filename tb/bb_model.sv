@@ -272,6 +272,7 @@ package bb_model_pkg;
     bit decode_en;
     bb_timeline_event decode_changes [$];
     bb_timeline_event link_changes [$];
+    bb_timeline_event held_spans [$];
 
     // Frame and its history
     logic [199:0] frame;
@@ -474,6 +475,31 @@ package bb_model_pkg;
       foreach (s.window[n]) begin
         s.window[n] = '0;
       end
+    endfunction
+
+    // A span in which the test knows the receive domain to be in reset, inside the link's own change windows
+    function void receive_held(int port, real t0, real t1);
+      bb_timeline_event span;
+      span = new();
+      span.t0 = t0;
+      span.t1 = t1;
+      span.value = 1'b0;
+      push_span(ports[port], span);
+    endfunction
+
+    function void push_span(bb_port_model s, bb_timeline_event span);
+      s.held_spans.push_back(span);
+    endfunction
+
+    function bit held_at(int port, real t);
+      bb_port_model s;
+      s = ports[port];
+      foreach (s.held_spans[k]) begin
+        if (t >= s.held_spans[k].t0 && t <= s.held_spans[k].t1) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function void link_event(int port, real t0, real t1, bit up);
@@ -723,7 +749,7 @@ package bb_model_pkg;
       bit maybe;
       s = ports[port];
       link = link_at(port, t_rise);
-      if (link == LINK_DOWN) begin
+      if (link == LINK_DOWN || held_at(port, t_rise) || held_at(port, t_fall)) begin
         if (s.ref_valid || !s.seeking || s.pending_maybe != 0) begin
           forget_link(s);
         end
