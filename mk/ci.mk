@@ -18,6 +18,8 @@ test-function:
 test-eco: eco-tree
 	@echo "== function: lock, design and bench of release 1.1"
 	signoff run signoff/bb_port_eco.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/bb_port_eco_function
+	@echo "== function: testbench runs of release 1.1 with the partition-pin checks"
+	$(MAKE) --no-print-directory eco-sim
 
 # Synthesize and place the partition
 test-layout: place-bb_port

@@ -34,7 +34,14 @@ eco-checks:
 	$(MAKE) --no-print-directory checks CHECKS=$(ECO_BUILD)/checks CHECK_POPPY=$(ECO_BUILD)/checks/poppy \
 	  BB_PORT_RESULTS=$(ECO_PORT_RESULTS) HUB_RESULTS=$(ECO_HUB_RESULTS) BB_PORT_NETLIST=$(ECO_SYNTH)/bb_port.v \
 	  PORT_LEF=$(ECO_PORT_VIEWS)/bb_port.lef CHECK_HUB_FILES=$(ECO_TREE)/bb_hub.f \
-	  CHECK_TARGETS="$(CHECK_TARGETS) check-top-unchanged" RELEASED_HUB_DEF=$(HUB_RESULTS)/6_final.def
+	  CHECK_TARGETS="$(CHECK_TARGETS) check-top-unchanged eco-sim" RELEASED_HUB_DEF=$(HUB_RESULTS)/6_final.def
+
+# Every testbench run on the patched sources, with the partition-pin checks
+# that the sign-off bench may not hold, because they look inside the design
+eco-sim: $(ECO_TREE)/applied.stamp
+	$(MAKE) --no-print-directory sim SIM_BUILD=$(ECO_BUILD)/tb \
+	  SIM_FILES="-f $(ECO_TREE)/bb_hub.f -f tb/sim_models.f -f $(ECO_TREE)/bb_hub_tb.f" \
+	  SIM_SOURCES="$(ECO_TREE)/applied.stamp"
 
 # The top's own layout of release 1.1 is that of release 1.0, byte for byte.
 # The sign-off command's frozen check refuses a start equal to the final
@@ -51,4 +58,4 @@ check-top-unchanged:
 	  echo "check top_unchanged            FAIL  $$(cmp $(RELEASED_HUB_DEF) $(HUB_RESULTS)/6_final.def | head -1)"; exit 1; \
 	fi
 
-.PHONY: eco-checks check-top-unchanged
+.PHONY: eco-checks check-top-unchanged eco-sim

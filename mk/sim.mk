@@ -8,17 +8,17 @@ SIM_SOURCES := $(RTL_HUB_FILES) $(wildcard tb/*.sv tb/*.f tb/models/*.sv)
 # Plusargs of each run
 SIM_RUNS := workload aligned errors netwrite core_reset link_reset port0 table_reset reset_alone1 reset_alone2 \
   reset_alone3
-SIM_ARGS_workload := +test=workload +seed=1
-SIM_ARGS_aligned := +test=aligned +seed=2
-SIM_ARGS_errors := +test=errors +seed=3
-SIM_ARGS_netwrite := +test=netwrite +seed=4
-SIM_ARGS_core_reset := +test=core_reset +seed=5 +verilator+rand+reset+2
-SIM_ARGS_link_reset := +test=link_reset +seed=6
-SIM_ARGS_port0 := +test=port0 +seed=7
-SIM_ARGS_table_reset := +test=table_reset +seed=8
-SIM_ARGS_reset_alone1 := +test=reset_alone +seed=9
-SIM_ARGS_reset_alone2 := +test=reset_alone +seed=15
-SIM_ARGS_reset_alone3 := +test=reset_alone +seed=19
+SIM_ARGS_workload := +test=workload +seed=1 +partition_pins
+SIM_ARGS_aligned := +test=aligned +seed=2 +partition_pins
+SIM_ARGS_errors := +test=errors +seed=3 +partition_pins
+SIM_ARGS_netwrite := +test=netwrite +seed=4 +partition_pins
+SIM_ARGS_core_reset := +test=core_reset +seed=5 +partition_pins +verilator+rand+reset+2
+SIM_ARGS_link_reset := +test=link_reset +seed=6 +partition_pins
+SIM_ARGS_port0 := +test=port0 +seed=7 +partition_pins
+SIM_ARGS_table_reset := +test=table_reset +seed=8 +partition_pins
+SIM_ARGS_reset_alone1 := +test=reset_alone +seed=9 +partition_pins
+SIM_ARGS_reset_alone2 := +test=reset_alone +seed=15 +partition_pins
+SIM_ARGS_reset_alone3 := +test=reset_alone +seed=19 +partition_pins
 
 # Verdict of a run log: the last line of the bench is BENCH PASS and no BENCH FAIL came before it
 SIM_VERDICT = verdict=$$( (grep -v -e '^- ' -e '^FIGURE ' $$log || true) | tail -n 1); \
