@@ -192,3 +192,53 @@ The layouts that closed the first pass were reviewed against the requirements be
      - Partition mutant 24, which lets an overlapped round that waited count as qualifying in one of four round slots, survived. The aligned run's table write stream ran after the boards' last packet and met no lookup.
      - The aligned run repeats 192 aligned rounds with 64 table writes that meet every core cycle of four consecutive rounds, and checks ``LAT_MAX``, ``LAT_ROUNDS`` and ``ROUNDS_DONE`` of every port. It also bounds each side's qualifying rounds.
      - Testbench run ``aligned``, seeds 1 to 5: the mutant fails each with ``LAT_MAX`` 15, the design passes. Sign-off mutants check of ``bb_port``: 27 of 30 caught (run record Testbench for closure and release, Mutant 24)
+
+Release 1.1: corrected word count
+---------------------------------
+
+The change of release 1.1 (Specification, Release 1.1) was reviewed the same way, against the two findings of the review of release 1.0 and the cases where requests meet on the new counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Serious
+     - ``counter_clear`` reaches the partition in the same cycle as one or two corrected words on ``lkr_``. Counted by a separate path, a word could be lost from one counter and kept in another, or the clear could keep a word of its own cycle.
+     - The unit counts with a held increment one cycle after the word, exactly as ``bb_regs`` counts ``HITS``, so the clear splits all four counters of returns at the same cycle: words up to the clear's cycle c are removed, those from c + 1 are counted (Interface, Requests that meet).
+     - ``make eco-sim`` (partition-pin checks of every read of ``CORRECTED`` against the cycle rule), port0 run: the clear met one and two corrected words in cycles c - 1, c and c + 1, every case at least twice. A model that keeps the words of cycle c fails it
+   * - E2
+     - Moderate
+     - A read of ``CORRECTED`` reaches the partition while corrected words return in the same or the previous cycle.
+     - The read returns the words up to cycle r - 2; those of r - 1 and r are in the next read, as for the other counters.
+     - ``make eco-sim``, port0 run: reads met one and two words in cycles r - 2, r - 1 and r, every case at least twice; the sign-off bench checks every read against the model's window
+   * - E3
+     - Moderate
+     - With ``NUM_HASH`` = 2 both lanes return a corrected word in one cycle. A one-bit count would take one of them.
+     - The increment is 0 to 2 a cycle.
+     - errors run (608 cycles with two corrected words) and port0 run (354), in ``make eco-sim`` and the sign-off bench of release 1.1
+   * - E4
+     - Moderate
+     - The sign-off bench may not look inside the design (neither ``dut.`` names nor ``bind``), so the cycle rules of E1 and E2, timed at the partition's ports, can't be checked there. Through the APB and the top's registers a rule broken by one cycle looks like one more cycle of crossing latency.
+     - The cycle-exact checks run in a monitor bound to every partition, which only ``make sim`` compiles (``tb/bb_port_bind.sv``); with ``+partition_pins`` a bench without the eight monitors fails. The sign-off bench keeps the window checks and says that it ran without the monitors.
+     - ``make eco-sim`` in ``make test`` and in ``make eco-checks``. The sign-off bench of release 1.1 would pass an RTL that breaks a cycle rule by one cycle; only ``make eco-sim`` catches it
+   * - E5
+     - Moderate
+     - The ECO's unit, synthesized for 1000 ps, missed by 231.1 ps after routing, and the repair stage left +1.9 ps, because only resizing can repair a routed layout and the unit's flops sit on existing leaves up to 26 ps apart.
+     - The unit is synthesized for 750 ps, for 5 more cells; the repair stage then closes it by resizing 8 of its cells.
+     - Run record Release 1.1 ECO: partition setup +4.6 ps at SS, as in release 1.0
+   * - E6
+     - Minor
+     - The top's DEF of release 1.1 is byte for byte that of 1.0, and the sign-off frozen check refuses a start layout equal to the final one.
+     - The top's frozen table starts from the released top netlist (ports, netlist, clock tree), and ``check-top-unchanged`` compares the two DEFs for placement, pins, outline and wires.
+     - ``make eco-checks``: the two DEFs are equal; the check failed on a copy with one changed line
+   * - E7
+     - Moderate
+     - Review finding 2 of release 1.0: no test gave a reset alone from a random start state, because at power-up both reset pins fall together.
+     - The run ``reset_alone`` reaches a start state by seeded traffic and transfers, then gives each reset alone at its minimum length, checks what it clears and keeps, and makes the first transfer in the first allowed cycle.
+     - Runs ``reset_alone`` seeds 9, 15 and 19 (run record Testbench for closure and release, Reset alone from a random start state)

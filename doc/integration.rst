@@ -209,9 +209,9 @@ Test
    * - 2i (i = 0 to 7)
      - ``core_clk``
      - Rising edge
-     - 8,422
-     - 8,422
-     - As shifted in
+     - 8,457 (8,422 in release 1.0)
+     - 8,457 (8,422)
+     - Inverted (as shifted in, in 1.0)
      - Beside partition i
    * - 2i + 1
      - ``rx_fclk[i]``
@@ -244,7 +244,7 @@ Test
 
 The flop counts are those of the chain stitching after global placement, for the partition on its layout of ea4b61c and for the top on its layout of d67aa99. The shift cycles and the polarity come from the die scan shift check (``make checks``, check-scan-shift-hub) in the clean build. It shifted random bits through all 20 chains of the routed die netlist, found every chain's pattern after the cycles above, and found no bank word changed. ASAP7's scan flop has only an inverted output, so a chain's polarity depends on its length and on the inverters that the layout put in it.
 
-The longest chain takes 8,422 shift cycles, 84.2 us at 100 MHz.
+Release 1.1 adds the 35 flops of the corrected word count to chain 2i, ahead of one rising-edge flop of it, so that the chain is 35 flops longer and its polarity changes. The figures of release 1.1 come from the die scan shift check on the 1.1 die (``make eco-checks``, check-scan-shift-hub). The longest chain takes 8,457 shift cycles, 84.6 us at 100 MHz.
 
 .. list-table:: ``shift`` setup
    :header-rows: 1

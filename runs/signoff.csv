@@ -16,6 +16,23 @@ bb_hub,setup_slack_ns,-0.019119
 bb_hub,synth_cells,15550
 bb_hub,timed_endpoints,18578
 bb_hub,wire_length_um,870348
+bb_hub_eco,bench_lat_rounds,60
+bb_hub_eco,bench_lookup_latency,10
+bb_hub_eco,bench_round_cycles,16
+bb_hub_eco,cell_area_um2,4202
+bb_hub_eco,core_area_um2,146594
+bb_hub_eco,die_area_um2,146594
+bb_hub_eco,excepted_endpoints,632
+bb_hub_eco,exceptions,24
+bb_hub_eco,hold_slack_ns,-0.018299
+bb_hub_eco,max_delays_ns,1
+bb_hub_eco,multicycles,-1
+bb_hub_eco,period_ns,1
+bb_hub_eco,power_mw,131.263
+bb_hub_eco,setup_slack_ns,-0.019112
+bb_hub_eco,synth_cells,15550
+bb_hub_eco,timed_endpoints,18578
+bb_hub_eco,wire_length_um,870348
 bb_port,bench_lat_rounds,60
 bb_port,bench_lookup_latency,10
 bb_port,bench_round_cycles,16
@@ -33,3 +50,20 @@ bb_port,setup_slack_ns,0.004591
 bb_port,synth_cells,26149
 bb_port,timed_endpoints,35002
 bb_port,wire_length_um,163197
+bb_port_eco,bench_lat_rounds,60
+bb_port_eco,bench_lookup_latency,10
+bb_port_eco,bench_round_cycles,16
+bb_port_eco,cell_area_um2,5657.36
+bb_port_eco,core_area_um2,8174.13
+bb_port_eco,die_area_um2,8594.97
+bb_port_eco,excepted_endpoints,154
+bb_port_eco,exceptions,16
+bb_port_eco,hold_slack_ns,0.007146
+bb_port_eco,max_delays_ns,1
+bb_port_eco,multicycles,-1
+bb_port_eco,period_ns,1
+bb_port_eco,power_mw,8.56663
+bb_port_eco,setup_slack_ns,0.004591
+bb_port_eco,synth_cells,26244
+bb_port_eco,timed_endpoints,35142
+bb_port_eco,wire_length_um,166123
