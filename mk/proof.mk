@@ -1,0 +1,66 @@
+# Equivalence of surviving mutants under the lookup protocol
+
+PROOF_BUILD := $(BUILD)/proof
+PROOF_TIMEOUT ?= 1200
+PROOF_SOURCES := $(wildcard tests/mutants/*.sv tests/mutants/*.svh tests/mutants/*.sby tests/mutants/*.py)
+
+# Mutated copies, as the sign-off mutants check draws them
+$(PROOF_BUILD)/mutant14/bb_frame_mutant.sv: rtl/bb_frame.sv $(PROOF_SOURCES)
+	@mkdir -p $(@D)
+	python3 tests/mutants/mutate.py $< $@ --line 76 --old "update_round[n] == 2'(r)" \
+	  --new "(update_round[n] == 2'(r) || (r == 3 && n == 6))"
+
+$(PROOF_BUILD)/mutant20/bb_lookup_mutant.sv: rtl/bb_lookup.sv $(PROOF_SOURCES)
+	@mkdir -p $(@D)
+	python3 tests/mutants/mutate.py $< $@ --line 359 --old "round_write[1:0] == 2'(r)" \
+	  --new "round_write[1:0] == ((r == 1) ? 2'd0 : 2'(r))"
+
+# The same change in slot 0 of network 0 (X0), proved as well, since slot 0 is the first that a round uses
+$(PROOF_BUILD)/slot0/bb_frame_mutant.sv: rtl/bb_frame.sv $(PROOF_SOURCES)
+	@mkdir -p $(@D)
+	python3 tests/mutants/mutate.py $< $@ --line 76 --old "update_round[n] == 2'(r)" \
+	  --new "(update_round[n] == 2'(r) || (r == 0 && n == 0))"
+
+# A bad input: slot 0 of network 0 never takes an update, so the published parity goes stale
+$(PROOF_BUILD)/stale/bb_frame_mutant.sv: rtl/bb_frame.sv $(PROOF_SOURCES)
+	@mkdir -p $(@D)
+	python3 tests/mutants/mutate.py $< $@ --line 76 --old "update_round[n] == 2'(r)" \
+	  --new "(update_round[n] == 2'(r) && !(r == 0 && n == 0))"
+
+# Mutant 24, which the aligned run catches, shows that the waited-flag miter sees a difference
+$(PROOF_BUILD)/mutant24/bb_lookup_mutant.sv: rtl/bb_lookup.sv $(PROOF_SOURCES)
+	@mkdir -p $(@D)
+	python3 tests/mutants/mutate.py $< $@ --line 359 --old "round_write[1:0] == 2'(r)" \
+	  --new "((round_write[1:0] == 2'(r)) ^ (r == 1))"
+
+# Run one task. Proofs and covers must pass, and the runs on a bad input must fail.
+# $(1) miter, $(2) task, $(3) expected status
+define proof_task
+	@rm -rf $(PROOF_BUILD)/$(1)_$(2)
+	@timeout $(PROOF_TIMEOUT) sby -f -d $(abspath $(PROOF_BUILD))/$(1)_$(2) tests/mutants/$(1).sby $(2) > $(PROOF_BUILD)/$(1)_$(2).log 2>&1 || true
+	@status=$$(cat $(PROOF_BUILD)/$(1)_$(2)/status 2>/dev/null | cut -d' ' -f1); \
+	  detail=$$(grep -m 1 -o -e 'successful proof by k-induction' -e 'failed assertion .*' -e 'reached cover statement' \
+	    $(PROOF_BUILD)/$(1)_$(2).log | head -1); \
+	  if [ "$$status" = "$(3)" ]; then echo "proof: $(1) $(2): $${status} as required, $${detail}"; \
+	  else echo "proof: $(1) $(2): $${status:-no status}, $(3) required (log in $(PROOF_BUILD)/$(1)_$(2).log)"; exit 1; fi
+endef
+
+# The proofs and their cover traces, in the landing checks
+proof-mutants: $(PROOF_BUILD)/mutant14/bb_frame_mutant.sv $(PROOF_BUILD)/mutant20/bb_lookup_mutant.sv \
+  $(PROOF_BUILD)/slot0/bb_frame_mutant.sv
+	$(call proof_task,frame_slot,prove,PASS)
+	$(call proof_task,frame_slot,cover,PASS)
+	$(call proof_task,frame_slot,slot0_prove,PASS)
+	$(call proof_task,waited_slot,prove,PASS)
+	$(call proof_task,waited_slot,cover,PASS)
+	@echo "proof: mutants 14 and 20 change no output of their unit under the lookup protocol"
+
+# Each miter on a bad input, which must fail: the frame miter against a slot that never takes an update,
+# and the waited-flag miter against mutant 24, which the aligned run kills. Run once and recorded in
+# runs/bench.rst, outside the landing checks for their time.
+proof-mutants-bad: $(PROOF_BUILD)/mutant24/bb_lookup_mutant.sv $(PROOF_BUILD)/stale/bb_frame_mutant.sv
+	$(call proof_task,waited_slot,mutant24,FAIL)
+	$(call proof_task,frame_slot,stale_slot,FAIL)
+	@echo "proof: both miters fail on their bad input"
+
+.PHONY: proof-mutants proof-mutants-bad
