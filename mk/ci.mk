@@ -13,6 +13,9 @@ test-function:
 	signoff run signoff/bb_port.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bb_port_function
 	@echo "== function: lock, design, bench, mutants and coverage of bb_hub"
 	signoff run signoff/bb_hub.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bb_hub_function
+	@echo "== function: lookup lane monitor on every run with lookups, and the proofs of partition mutants 14 and 20"
+	$(MAKE) --no-print-directory sim-lookup
+	$(MAKE) --no-print-directory proof-mutants
 
 # Check the bench of release 1.1 on the patched sources
 test-eco: eco-tree
