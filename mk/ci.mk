@@ -23,6 +23,9 @@ test-eco: eco-tree
 	signoff run signoff/bb_port_eco.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/bb_port_eco_function
 	@echo "== function: testbench runs of release 1.1 with the partition-pin checks"
 	$(MAKE) --no-print-directory eco-sim
+	@echo "== function: lookup lane monitor and mutant proofs of release 1.1"
+	$(MAKE) --no-print-directory eco-sim-lookup
+	$(MAKE) --no-print-directory eco-proof
 
 # Synthesize and place the partition
 test-layout: place-bb_port

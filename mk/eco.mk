@@ -43,6 +43,18 @@ eco-sim: $(ECO_TREE)/applied.stamp
 	  SIM_FILES="-f $(ECO_TREE)/bb_hub.f -f tb/sim_models.f -f $(ECO_TREE)/bb_hub_tb.f" \
 	  SIM_SOURCES="$(ECO_TREE)/applied.stamp"
 
+# The lookup lane monitor and the proofs of the partition's surviving mutants
+# on the patched sources, where the draws of release 1.1 made the same changes
+# again (bb_lookup's line moves by two)
+eco-sim-lookup: $(ECO_TREE)/applied.stamp
+	$(MAKE) --no-print-directory sim-lookup SIM_BUILD=$(ECO_BUILD)/tb \
+	  SIM_FILES="-f $(ECO_TREE)/bb_hub.f -f tb/sim_models.f -f $(ECO_TREE)/bb_hub_tb.f" \
+	  SIM_SOURCES="$(ECO_TREE)/applied.stamp"
+
+eco-proof: $(ECO_TREE)/applied.stamp
+	$(MAKE) --no-print-directory proof-mutants PROOF_RTL=$(ECO_TREE)/rtl PROOF_BUILD=$(ECO_BUILD)/proof \
+	  PROOF_LOOKUP_LINE=361
+
 # The top's own layout of release 1.1 is that of release 1.0, byte for byte.
 # The sign-off command's frozen check refuses a start equal to the final
 # layout, so it compares the top's netlist alone, and this check stands in
@@ -58,4 +70,4 @@ check-top-unchanged:
 	  echo "check top_unchanged            FAIL  $$(cmp $(RELEASED_HUB_DEF) $(HUB_RESULTS)/6_final.def | head -1)"; exit 1; \
 	fi
 
-.PHONY: eco-checks check-top-unchanged eco-sim
+.PHONY: eco-checks check-top-unchanged eco-sim eco-sim-lookup eco-proof

@@ -1,43 +1,50 @@
 # Equivalence of surviving mutants under the lookup protocol
 
-PROOF_BUILD := $(BUILD)/proof
+PROOF_BUILD ?= $(BUILD)/proof
 PROOF_TIMEOUT ?= 1200
+
+# Sources under proof, and the lines of the two changes in them (release 1.0 by default)
+PROOF_RTL ?= rtl
+PROOF_FRAME_LINE ?= 76
+PROOF_LOOKUP_LINE ?= 359
 PROOF_SOURCES := $(wildcard tests/mutants/*.sv tests/mutants/*.svh tests/mutants/*.sby tests/mutants/*.py)
 
 # Mutated copies, as the sign-off mutants check draws them
-$(PROOF_BUILD)/mutant14/bb_frame_mutant.sv: rtl/bb_frame.sv $(PROOF_SOURCES)
+$(PROOF_BUILD)/mutant14/bb_frame_mutant.sv: $(PROOF_RTL)/bb_frame.sv $(PROOF_SOURCES)
 	@mkdir -p $(@D)
-	python3 tests/mutants/mutate.py $< $@ --line 76 --old "update_round[n] == 2'(r)" \
+	python3 tests/mutants/mutate.py $< $@ --line $(PROOF_FRAME_LINE) --old "update_round[n] == 2'(r)" \
 	  --new "(update_round[n] == 2'(r) || (r == 3 && n == 6))"
 
-$(PROOF_BUILD)/mutant20/bb_lookup_mutant.sv: rtl/bb_lookup.sv $(PROOF_SOURCES)
+$(PROOF_BUILD)/mutant20/bb_lookup_mutant.sv: $(PROOF_RTL)/bb_lookup.sv $(PROOF_SOURCES)
 	@mkdir -p $(@D)
-	python3 tests/mutants/mutate.py $< $@ --line 359 --old "round_write[1:0] == 2'(r)" \
+	python3 tests/mutants/mutate.py $< $@ --line $(PROOF_LOOKUP_LINE) --old "round_write[1:0] == 2'(r)" \
 	  --new "round_write[1:0] == ((r == 1) ? 2'd0 : 2'(r))"
 
 # The same change in slot 0 of network 0 (X0), proved as well, since slot 0 is the first that a round uses
-$(PROOF_BUILD)/slot0/bb_frame_mutant.sv: rtl/bb_frame.sv $(PROOF_SOURCES)
+$(PROOF_BUILD)/slot0/bb_frame_mutant.sv: $(PROOF_RTL)/bb_frame.sv $(PROOF_SOURCES)
 	@mkdir -p $(@D)
-	python3 tests/mutants/mutate.py $< $@ --line 76 --old "update_round[n] == 2'(r)" \
+	python3 tests/mutants/mutate.py $< $@ --line $(PROOF_FRAME_LINE) --old "update_round[n] == 2'(r)" \
 	  --new "(update_round[n] == 2'(r) || (r == 0 && n == 0))"
 
 # A bad input: slot 0 of network 0 never takes an update, so the published parity goes stale
-$(PROOF_BUILD)/stale/bb_frame_mutant.sv: rtl/bb_frame.sv $(PROOF_SOURCES)
+$(PROOF_BUILD)/stale/bb_frame_mutant.sv: $(PROOF_RTL)/bb_frame.sv $(PROOF_SOURCES)
 	@mkdir -p $(@D)
-	python3 tests/mutants/mutate.py $< $@ --line 76 --old "update_round[n] == 2'(r)" \
+	python3 tests/mutants/mutate.py $< $@ --line $(PROOF_FRAME_LINE) --old "update_round[n] == 2'(r)" \
 	  --new "(update_round[n] == 2'(r) && !(r == 0 && n == 0))"
 
 # Mutant 24, which the aligned run catches, shows that the waited-flag miter sees a difference
-$(PROOF_BUILD)/mutant24/bb_lookup_mutant.sv: rtl/bb_lookup.sv $(PROOF_SOURCES)
+$(PROOF_BUILD)/mutant24/bb_lookup_mutant.sv: $(PROOF_RTL)/bb_lookup.sv $(PROOF_SOURCES)
 	@mkdir -p $(@D)
-	python3 tests/mutants/mutate.py $< $@ --line 359 --old "round_write[1:0] == 2'(r)" \
+	python3 tests/mutants/mutate.py $< $@ --line $(PROOF_LOOKUP_LINE) --old "round_write[1:0] == 2'(r)" \
 	  --new "((round_write[1:0] == 2'(r)) ^ (r == 1))"
 
 # Run one task. Proofs and covers must pass, and the runs on a bad input must fail.
 # $(1) miter, $(2) task, $(3) expected status
 define proof_task
 	@rm -rf $(PROOF_BUILD)/$(1)_$(2)
-	@timeout $(PROOF_TIMEOUT) sby -f -d $(abspath $(PROOF_BUILD))/$(1)_$(2) tests/mutants/$(1).sby $(2) > $(PROOF_BUILD)/$(1)_$(2).log 2>&1 || true
+	@sed -e 's|^rtl/|$(abspath $(PROOF_RTL))/|' -e 's|build/proof/|$(abspath $(PROOF_BUILD))/|' \
+	  -e 's|^tests/mutants/|$(abspath tests/mutants)/|' tests/mutants/$(1).sby > $(PROOF_BUILD)/$(1).sby
+	@timeout $(PROOF_TIMEOUT) sby -f -d $(abspath $(PROOF_BUILD))/$(1)_$(2) $(PROOF_BUILD)/$(1).sby $(2) > $(PROOF_BUILD)/$(1)_$(2).log 2>&1 || true
 	@status=$$(cat $(PROOF_BUILD)/$(1)_$(2)/status 2>/dev/null | cut -d' ' -f1); \
 	  detail=$$(grep -m 1 -o -e 'successful proof by k-induction' -e 'failed assertion .*' -e 'reached cover statement' \
 	    $(PROOF_BUILD)/$(1)_$(2).log | head -1); \
