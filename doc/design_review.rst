@@ -246,12 +246,12 @@ The change of release 1.1 (Specification, Release 1.1) was reviewed the same way
      - Moderate
      - Review finding 1 of release 1.0, partition mutants 14 (round parity slot 3 of network 6 written by every round) and 20 (the waited flag of slot 1 cleared by the start of slot 0's round) survived, with an argument only.
      - Proofs by induction that each mutant gives its unit's outputs unchanged, in a miter with a model of the top's lane side that allows every grant order and assumes the return bound of the Lookup protocol document, Rounds overlap.
-     - ``make proof-mutants`` (in ``make test``): both proofs and their cover traces pass; ``make proof-mutants-bad``: each miter fails on its bad input (run record Testbench for closure and release, Review finding 1 of release 1.0). The proofs hold only as far as that bound, which is derived at full size and not model-checked
+     - ``make proof-mutants`` and ``make eco-proof`` (both in ``make test``, on the sources of 1.0 and 1.1): both proofs and their cover traces pass; ``make proof-mutants-bad``: each miter fails on its bad input (run record Testbench for closure and release, Review finding 1 of release 1.0). The proofs hold only as far as that bound, which is derived at full size and not model-checked
    * - E9
      - Moderate
      - Review finding 1, top mutant 0 (the allocator's priority pointer set to lane 1 after a refusal) survived; the bench does not see the lookup pins.
      - A monitor bound to the eight partitions' lookup pins checks credits, order within each lane, ``lkr_waited``, returned words and the return bound. It runs in a build of its own, because the sign-off bench may not look inside the design. The mutant keeps every rule that the interface states; the order between lanes is free, so it stays listed.
-     - ``make sim-lookup`` (in ``make test``): 10 runs pass; ``make sim-lookup-variants``: three broken lanes fail, the mutant passes all 10 runs
+     - ``make sim-lookup`` and ``make eco-sim-lookup`` (in ``make test``): 10 runs pass on each release's sources; ``make sim-lookup-variants``: three broken lanes fail, the mutant passes all 10 runs
    * - E10
      - Minor
      - Review finding 1, partition mutant 19 (a synchronizer's reset value) and top mutant 93 (the log's first turn after reset) survived.
