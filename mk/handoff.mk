@@ -165,10 +165,15 @@ lane-table:
 	python3 scripts/lane_table.py --def $(HUB_RESULTS)/6_final.def --out $(LANE_TABLE) \
 	  $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/lanes_bb_hub_$(corner).log)
 
+# The same table of the release 1.1 die, from the logs of make eco-checks
+lane-table-1.1:
+	$(MAKE) --no-print-directory lane-table CHECKS=$(ECO_BUILD)/checks HUB_RESULTS=$(ECO_HUB_RESULTS) \
+	  LANE_TABLE=runs/lane_table_1_1.rst
+
 # Pin map of the die from the top's final DEF
 PIN_MAP ?= runs/pin_map.rst
 PIN_MAP_LAYOUT ?=
 pin-map:
 	python3 scripts/pin_map.py --def $(HUB_RESULTS)/6_final.def --out $(PIN_MAP) $(if $(PIN_MAP_LAYOUT),--layout "$(PIN_MAP_LAYOUT)")
 
-.PHONY: handoff handoff-1.0 handoff-folder lane-table pin-map
+.PHONY: handoff handoff-1.0 handoff-folder lane-table lane-table-1.1 pin-map

@@ -13,7 +13,7 @@ The released repair stage (``flow/common/eco.tcl``, unchanged) then reads the ch
 Runs
 ----
 
-The figures come from the clean build of commit 35fbd46 (``make signoff`` on a clean clone in an empty build folder, 09:14 to 11:05 UTC). Its partition and top databases of release 1.0 equal byte for byte those of the working checkout, which are those of release 1.0, and so do the databases of the ECO. The first trial of the stage synthesized the unit for the core's 1000 ps. Its counter then missed by 231.1 ps after routing (``count[31]``, a 24-cell carry chain, with the launching flop 26 ps later on its leaf than the capturing one), and the repair stage left +1.9 ps. The unit is now synthesized for 750 ps (``eco/corrected/unit.sdc``), for 5 more cells. The routed change then missed by 25.9 ps at ``count[15]``, and the repair stage resized 8 of the unit's cells to LVT and met timing.
+The figures come from the clean build of commit 35fbd46 (``make signoff`` on a clean clone in an empty build folder, 09:14 to 11:05 UTC). Its partition and top databases of release 1.0 equal byte for byte those of the working checkout, which are those of release 1.0, and so do the databases of the ECO. The clean build of release 1.1 at commit 62488b6 (run record Release 1.1) made the same final DEF, netlist and SPEF of both releases, by checksum; its GDS files differ from those of 35fbd46 only in the date fields of their library and structure records, and its stage printed the lines below unchanged. The first trial of the stage synthesized the unit for the core's 1000 ps. Its counter then missed by 231.1 ps after routing (``count[31]``, a 24-cell carry chain, with the launching flop 26 ps later on its leaf than the capturing one), and the repair stage left +1.9 ps. The unit is now synthesized for 750 ps (``eco/corrected/unit.sdc``), for 5 more cells. The routed change then missed by 25.9 ps at ``count[15]``, and the repair stage resized 8 of the unit's cells to LVT and met timing.
 
 .. code-block:: text
 

@@ -213,5 +213,23 @@ Each row is a run that decided something. Slack is at SS (0.63 V, 100 C) with 5%
      - 0
      - DRC pass at both levels
      - partition 62.3% by the synthesized cells, 68.9% routed; die 8,595 um2; top 130.8 mW, drop 1.77% / 1.73% (estimates)
+   * - Release 1.1: clean build of ``make signoff`` with the ECO, then ``make handoff`` and the release runs (release.rst, eco_corrected.rst)
+     - Clean clone of commit 62488b6, empty build folder
+     - 1.0 and the ECO to GDS, whole sign-off of ``bb_port_eco`` and ``bb_hub_eco``, ``make eco-checks``, hand-off folder: ``bb_port_eco`` SIGNOFF PASS; ``bb_hub_eco`` SIGNOFF OPEN on the ``tool:`` rows; all 12 own checks pass
+     - partition +4.6 (new counter +33.9); top +55.4 but for the transmit lanes (-19.1 by the views); flat die lanes +13.2 at FF
+     -
+     - partition +7.1; top +15.3 at FF outside the lanes (+7.7 at the lanes); flat die +10.2
+     - 0
+     - DRC pass at both levels
+     - partition 62.5% by the synthesized cells, 69.7% routed, 8.57 mW; top 131.3 mW, drop 1.78% / 1.74% (estimates); frozen: 227 cells added, 332 nets rerouted
+   * - Review finding 1: lookup lane monitor and mutant proofs (bench.rst, Review finding 1 of release 1.0)
+     - Working tree, committed as 9284f53 to 228a344
+     - ``make sim-lookup``, ``make sim-lookup-variants``, ``make proof-mutants``, ``make proof-mutants-bad``, ``make eco-sim-lookup``, ``make eco-proof``
+     -
+     -
+     -
+     -
+     -
+     - monitor: 10 of 10 runs pass on each release, 3 broken lanes fail, top mutant 0 passes all 10; partition mutants 14 and 20 proved, both bad inputs fail
 
 The transmit lanes miss with ideal clocks because the forwarded clock's edge then leaves out the divider flop and its buffer, while the lanes count their launch flops' full output chain. They are judged from the clock tree on, where the routed partition meets them at both corners.

@@ -1,3 +1,107 @@
+Release 1.1
+===========
+
+Release 1.1 is the commit that holds this record. Its RTL patches, flow, constraints, testbench and model patches and checks are those of commit 62488b6. The commits after it add the runs of the review's new tests on the patched sources (``make eco-sim-lookup`` and ``make eco-proof``, commit 228a344), this record and other documents, the 1.1 lane table (``runs/lane_table_1_1.rst``) and the figures that the clean build's sign-off runs wrote into ``runs/signoff.csv`` and ``signoff/pending``.
+
+Clean build
+-----------
+
+A clean clone of 62488b6 was made with its ``build`` folder linked to an empty folder under ``/var/cache``, and ``make signoff`` was run there as one command::
+
+   make signoff THREADS=3 CHECK_JOBS=3 SIGNOFF_PORT_CORES=6 SIGNOFF_HUB_CORES=8
+
+It started at 18:17 UTC. Every layout step of release 1.0 and of the ECO passed (no step reported a miss), and the databases of both releases equal byte for byte those of the clean build of 35fbd46 (final DEF, netlist and SPEF of both levels, by checksum). The ECO's layout stage printed the same lines as in the run record Release 1.1 ECO (227 cells added, 332 nets rerouted, 8 of the unit's cells resized by the repair stage, setup +4.9 ps at SS after repair), and the flow's equivalence run of the changed partition ended EQUIVALENT. ``make signoff`` ended at 20:36 UTC with exit 0.
+
+Sign-off
+--------
+
+The partition's run ran from 18:35 to 19:25 and the top's, once the partition's had ended, from 19:25 to 20:36. Their verdicts as printed::
+
+   SIGNOFF PASS bb_port_eco: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN bb_hub_eco (not signed off): 27 passed; open: lvs, slack; not applicable: lock, antenna, rebuilt, faults, record
+
+``lock`` is not applicable in a clone that stands alone, and ``record`` is not compared in a run that writes the record. Both runs wrote their figures to ``runs/signoff.csv`` (``--record``), which this release holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Figures
+   * - ``bb_port_eco``
+     - Setup +4.6 ps (``tx_d[6]`` against ``tx_fclk`` at the pin) and hold +7.1 ps over 35,142 endpoints; the new counter's worst path +33.9 ps; frozen 227 added, 0 removed, 0 resized, 0 moved, 332 nets rerouted, every goal met; drop 0.40% VDD and 0.35% VSS; 8.57 mW at TT in the workload run; mutants 27 of 30 and 20 of 20 in control logic (survivors 15, 20 and 21, which are release 1.0's 14, 19 and 20); coverage 100% of 578 lines and 218 branches; bench 23.0 s of CPU; gate-level runs pass; drc and lvs pass; die 8,595 um2. Against the clean build of 35fbd46 only the mutants (26 of 30 there), power (8.567 mW) and the bench's CPU time differ
+   * - ``bb_hub_eco``
+     - ``func`` setup +55.4 ps at SS and hold +15.3 ps at FF but for the transmit lanes at the die pins (setup -19.1 / -8.5 / -2.8 ps at SS / TT / FF, 72 of 171 endpoints; hold -18.3 / -1.5 ps at SS / TT and +7.7 ps at FF; open as ``tool:``); ``shift`` setup +227.4 ps at SS; 131.3 mW at TT and drop 1.78% VDD and 1.74% VSS with the partitions' currents (estimates); drc passes with 0 violations; lvs passes but for the wells item (``tool:``, 1,920 n-wells inside the partitions); frozen keeps ports, netlist and clock tree with 0 changes, goals met; levels passes on the partition's run; mutants 29 of 30 and 19 of 20 (survivors 0 and 93); coverage 98.9% of 964 lines and 98.4% of 368 branches; bench 28.5 s of CPU; gate-level runs pass. Each figure equals that of the clean build of 35fbd46, whose bench was that of 1.0, but for power and drop (131.263 mW and 1.785% there, from the workload run's activity) and the bench's CPU time
+
+The partition's mutant 12 of the clean build of 35fbd46 (the reset of ``u_regs.u_corrected.select`` inverted), drawn then with the 1.0 testbench, was not a survivor of this draw, whose bench reads ``CORRECTED``; the draw's numbering is that of this build.
+
+Own checks
+----------
+
+``make eco-checks`` ran beside the partition's sign-off with three sessions side by side, and every one of its 12 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - ``check-clocks``
+     - pass
+     - 36 of 36 items, among them the ``rx_fclk`` insertion of every partition (53.6 to 53.8 ps, limit 250) and the forwarded clocks (up to 371.6 ps with 5% to ``tx_fclk[5]``, limit 700)
+   * - ``check-lanes``
+     - pass
+     - Every lane edge of the sixteen links inside its budget at SS and FF: receive d from -41.9 to +11.3 ps at SS, transmit offsets -14.3 to -6.3 ps at SS and -7.8 to -3.7 ps at FF. The lane table of 1.1 (``runs/lane_table_1_1.rst``) equals that of 1.0 in every margin; one lane edge moved by 0.1 ps (``tx_d[38]``, rising, SS)
+   * - ``check-floorplan-figures``
+     - pass
+     - Partition outline 62.5% by the synthesized cells with scan flops; SLVT 2.1% in the partition, 15.5% at the top; widest top channel 9.75 um
+   * - ``check-flat-timing``
+     - pass
+     - ``func`` hold +10.2 ps at FF; transmit lanes +13.2 / +23.8 ps at FF; ``shift`` setup +144.2 ps at SS and hold +29.3 / +10.8 ps at SS / FF
+   * - ``check-shift-hold``
+     - pass
+     - Partition +9.7 ps, die +29.3 / +10.2 ps at SS / FF; no scan flop without a clock (8,658 in the partition, 72,928 in the die)
+   * - ``check-scan-shift``, ``check-scan-shift-hub``
+     - pass
+     - The partition's chains (8,457 flops on ``core_clk``, 201 on ``rx_fclk``) and all 20 die chains give the pattern after their length, inverted, and no bank word changed
+   * - ``check-xcheck``
+     - pass
+     - No control output unknown after reset
+   * - ``check-scan-bank``
+     - pass
+     - Bank words unchanged by shifting
+   * - ``check-wells``
+     - pass
+     - Every one of the partition's 240 n-wells and the top's 5,503 own n-wells holds a tap
+   * - ``check-top-unchanged``
+     - pass
+     - The top's DEF equals that of release 1.0, 1,337,746 lines
+   * - ``eco-sim``
+     - pass
+     - All 11 runs on the patched sources with the partition-pin checks; the port0 run met all 13 cases of ``counter_clear`` and reads against corrected words, each at least twice
+
+Hand-off
+--------
+
+``make handoff THREADS=2`` ran in the same clone after ``make signoff`` and ended with exit 0 in about a minute. Its list names release 1.1 and the commit as 62488b6 with one tracked file changed, ``runs/signoff.csv``, which the sign-off runs had written (``--record``) and which this release holds. Its checks::
+
+   handoff: gds top cell                   PASS  top cells ['bb_hub']
+   handoff: gds partitions                 PASS  bb_port placed 8 times, 8 wanted
+   handoff: gds partition cells            PASS  60386 cells in bb_port, 60386 components in its DEF, 0 empty masters
+   handoff: signed off bb_port             PASS  GDS checksum against .../signoff/bb_port_eco/report.json, whose verdict is PASS
+   handoff: signed off bb_hub              PASS  GDS checksum against .../signoff/bb_hub_eco/report.json, whose verdict is OPEN
+
+and those of the four constraint files against the same reports. The folder holds the top's GDS merged with the changed partition (sha256 6e0e8c02...), the abstracts and Liberty views at SS, TT and FF of both levels from the 1.1 layouts (the partition's written one corner a session by ``make eco-views-bb_port``, the top's by its final stage with the changed partition), the final netlists (top 8771284f..., as in 1.0; partition 2d92dd04...), SPEF (partition b8505960...) and the constraints of both modes. ``make handoff-1.0`` gives the views of release 1.0 from the same build; it was not run in this clone.
+
+Release runs
+------------
+
+``signoff run --release`` ran on each level of the clean build, in folders of their own, the partition's beside the top's whole run and the top's after ``make signoff`` and ``make handoff``. As printed::
+
+   PORT_REL_LINE
+   HUB_REL_LINE
+
+REL_TEXT
+
 Release 1.0
 ===========
 

@@ -28,7 +28,7 @@ bb_hub_eco,hold_slack_ns,-0.018299
 bb_hub_eco,max_delays_ns,1
 bb_hub_eco,multicycles,-1
 bb_hub_eco,period_ns,1
-bb_hub_eco,power_mw,131.263
+bb_hub_eco,power_mw,131.26
 bb_hub_eco,setup_slack_ns,-0.019112
 bb_hub_eco,synth_cells,15550
 bb_hub_eco,timed_endpoints,18578
@@ -62,7 +62,7 @@ bb_port_eco,hold_slack_ns,0.007146
 bb_port_eco,max_delays_ns,1
 bb_port_eco,multicycles,-1
 bb_port_eco,period_ns,1
-bb_port_eco,power_mw,8.56663
+bb_port_eco,power_mw,8.56619
 bb_port_eco,setup_slack_ns,0.004591
 bb_port_eco,synth_cells,26244
 bb_port_eco,timed_endpoints,35142
