@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the commit that holds this record. Its RTL patches, flow, constraints, testbench and model patches and checks are those of commit 62488b6. The commits after it add the runs of the review's new tests on the patched sources (``make eco-sim-lookup`` and ``make eco-proof``, commit 228a344), this record and other documents, the 1.1 lane table (``runs/lane_table_1_1.rst``) and the figures that the clean build's sign-off runs wrote into ``runs/signoff.csv`` and ``signoff/pending``.
+Release 1.1 is the commit that holds this record. Its RTL patches, flow, constraints, testbench and model patches and checks are those of commit 62488b6. The commits after it add the runs of the review's new tests on the patched sources (``make eco-sim-lookup`` and ``make eco-proof``, commit 228a344), the target ``make lane-table-1.1``, this record and other documents, the 1.1 lane table (``runs/lane_table_1_1.rst``) and the figures that the clean build's sign-off runs wrote into ``runs/signoff.csv`` and ``signoff/pending``.
 
 Clean build
 -----------
@@ -79,6 +79,10 @@ Own checks
      - pass
      - All 11 runs on the patched sources with the partition-pin checks; the port0 run met all 13 cases of ``counter_clear`` and reads against corrected words, each at least twice
 
+The lane table of 1.1 (``runs/lane_table_1_1.rst``) was written in the clone from the same logs by ``make lane-table`` with the ECO's checks folder and top results given on the command line; the target ``make lane-table-1.1``, added after 62488b6, runs the same command.
+
+``make model`` ran in the same clone beside the sign-off runs (19:53 to 19:56 UTC): lookup_messages passed with 1,978,435 states in 49 s and lookup_pipeline with 1,351,484 states in 75 s, as at release 1.0.
+
 Hand-off
 --------
 
@@ -97,10 +101,7 @@ Release runs
 
 ``signoff run --release`` ran on each level of the clean build, in folders of their own, the partition's beside the top's whole run and the top's after ``make signoff`` and ``make handoff``. As printed::
 
-   PORT_REL_LINE
-   HUB_REL_LINE
-
-REL_TEXT
+   (both runs were still running when this section was written; their verdicts follow in a later commit)
 
 Release 1.0
 ===========
