@@ -101,7 +101,10 @@ Release runs
 
 ``signoff run --release`` ran on each level of the clean build, in folders of their own, the partition's beside the top's whole run and the top's after ``make signoff`` and ``make handoff``. As printed::
 
-   (both runs were still running when this section was written; their verdicts follow in a later commit)
+   SIGNOFF PASS bb_port_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL bb_hub_eco (not signed off): 28 passed; failed: lvs, slack; not applicable: lock, antenna, rebuilt, faults
+
+The partition's release run ran from 19:25 to 21:01 and the top's from 20:37 to 21:44 UTC. Under the release bars an open item fails, so the top's two ``tool:`` rows, the transmit lanes in slack (5 items: setup at SS, TT and FF, hold at SS and TT) and the wells item in lvs, fail there with the figures of the whole run, as at release 1.0. Every other check of the top passed, drc, power, ir, levels, frozen, goals and record among them, and ``record`` passed at both levels (19 of 19 figures against ``runs/signoff.csv``).
 
 Release 1.0
 ===========
