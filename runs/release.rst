@@ -106,6 +106,83 @@ Release runs
 
 The partition's release run ran from 19:25 to 21:01 and the top's from 20:37 to 21:44 UTC. Under the release bars an open item fails, so the top's two ``tool:`` rows, the transmit lanes in slack (5 items: setup at SS, TT and FF, hold at SS and TT) and the wells item in lvs, fail there with the figures of the whole run, as at release 1.0. Every other check of the top passed, drc, power, ir, levels, frozen, goals and record among them, and ``record`` passed at both levels (19 of 19 figures against ``runs/signoff.csv``).
 
+
+Report excerpts
+---------------
+
+The check lines of the two whole runs of ``make signoff``, as printed, in the order the checks ended (items passed and each check's time in seconds, with several checks running side by side). The line of ``lock`` (not applicable) is left out of both, since it names a folder outside the project::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 57 s
+   PASS  frozen       5 of 5 items passed, 94 s
+   PASS  grid         7 of 7 items passed, 96 s
+   PASS  design       14 of 14 items passed, 106 s
+   PASS  equiv        5 of 5 items passed, 111 s
+   PASS  lvs          7 of 7 items passed, 143 s
+   PASS  parasitics   3 of 3 items passed, 241 s
+   PASS  electrical   13 of 13 items passed, 241 s
+   PASS  slack        36 of 36 items passed, 242 s
+   PASS  corners      11 of 11 items passed, 242 s
+   PASS  crossings    5 of 5 items passed, 1007 s
+   PASS  routing      6 of 6 items passed, 1696 s
+   PASS  constrained  19 of 19 items passed, 1874 s
+   PASS  clocks       16 of 16 items passed, 1874 s
+   PASS  exceptions   3 of 3 items passed, 1874 s
+   PASS  sdc          21 of 21 items passed, 1875 s
+   PASS  rtl          5 of 5 items passed, 1994 s
+   PASS  bench        15 of 15 items passed, 2023 s
+   PASS  coverage     3 of 3 items passed, 2412 s
+   PASS  drc          3 of 3 items passed, 3042 s
+   PASS  gatesim      22 of 22 items passed, 3063 s
+   PASS  power        4 of 4 items passed, 3156 s
+   PASS  ir           2 of 2 items passed, 3199 s
+   PASS  mutants      2 of 2 items passed, 3218 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bb_port_eco: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  frozen       3 of 3 items passed, 44 s
+   PASS  design       14 of 14 items passed, 50 s
+   PASS  grid         7 of 7 items passed, 200 s
+   PASS  equiv        6 of 6 items passed, 321 s
+   PASS  parasitics   3 of 3 items passed, 330 s
+   PASS  electrical   13 of 13 items passed, 331 s
+   OPEN  slack        37 of 42 items passed, 332 s
+   PASS  corners      11 of 11 items passed, 336 s
+   PASS  crossings    8 of 8 items passed, 436 s
+   OPEN  lvs          6 of 7 items passed, 592 s
+   PASS  rtl          6 of 6 items passed, 1152 s
+   PASS  bench        23 of 23 items passed, 1295 s
+   PASS  clocks       16 of 16 items passed, 1585 s
+   PASS  constrained  19 of 19 items passed, 1585 s
+   PASS  exceptions   3 of 3 items passed, 1585 s
+   PASS  sdc          29 of 29 items passed, 1585 s
+   PASS  macros       11 of 11 items passed, 2353 s
+   PASS  power        12 of 12 items passed, 2534 s
+   PASS  routing      6 of 6 items passed, 2742 s
+   PASS  coverage     3 of 3 items passed, 2893 s
+   PASS  gatesim      22 of 22 items passed, 2923 s
+   PASS  ir           2 of 2 items passed, 2955 s
+   PASS  mutants      2 of 2 items passed, 3732 s
+   PASS  drc          3 of 3 items passed, 4259 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN bb_hub_eco (not signed off): 27 passed; open: lvs, slack; not applicable: lock, antenna, rebuilt, faults, record
+
+
 Release 1.0
 ===========
 
