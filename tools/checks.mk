@@ -1,6 +1,6 @@
 # Own checks that run in Poppy
 
-CHECK_POPPY ?= $(BUILD)/checks/poppy
+CHECK_POPPY ?= $(CHECKS)/poppy
 CHECK_KIT_MODELS := $(foreach name,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020,\
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(name).v)
 CHECK_RTL_MODELS := tb/models/fakeram7_2048x39.sv $(wordlist 1,2,$(CHECK_KIT_MODELS))
