@@ -31,7 +31,7 @@ eco-tree: $(ECO_TREE)/applied.stamp
 # Every own check on the die of release 1.1: the changed partition in the
 # released top, with the patched sources where a check reads RTL
 eco-checks:
-	$(MAKE) --no-print-directory checks CHECKS=$(ECO_BUILD)/checks CHECK_POPPY=$(ECO_BUILD)/checks/poppy \
+	$(MAKE) --no-print-directory checks CHECKS=$(ECO_BUILD)/checks \
 	  BB_PORT_RESULTS=$(ECO_PORT_RESULTS) HUB_RESULTS=$(ECO_HUB_RESULTS) BB_PORT_NETLIST=$(ECO_SYNTH)/bb_port.v \
 	  PORT_LEF=$(ECO_PORT_VIEWS)/bb_port.lef CHECK_HUB_FILES=$(ECO_TREE)/bb_hub.f \
 	  CHECK_TARGETS="$(CHECK_TARGETS) check-top-unchanged eco-sim" RELEASED_HUB_DEF=$(HUB_RESULTS)/6_final.def
