@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the commit that holds this record. Its RTL patches, flow, constraints, testbench and model patches and checks are those of commit 62488b6. The commits after it add the runs of the review's new tests on the patched sources (``make eco-sim-lookup`` and ``make eco-proof``, commit 228a344), the target ``make lane-table-1.1``, this record and other documents, the 1.1 lane table (``runs/lane_table_1_1.rst``) and the figures that the clean build's sign-off runs wrote into ``runs/signoff.csv`` and ``signoff/pending``.
+Release 1.1 is the commit that holds this record. Its RTL patches, flow, constraints, testbench and model patches and checks are those of commit 62488b6. The commits after it add the runs of the review's new tests on the patched sources (``make eco-sim-lookup`` and ``make eco-proof``, commit 228a344), the target ``make lane-table-1.1``, a change that makes the own checks' simulator work folder follow the checks folder (commits 08806d0 and a6dcba2; the folders are those of this build), this record and other documents, the 1.1 lane table (``runs/lane_table_1_1.rst``) and the figures that the clean build's sign-off runs wrote into ``runs/signoff.csv`` and ``signoff/pending``.
 
 Clean build
 -----------
