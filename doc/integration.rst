@@ -480,7 +480,7 @@ Instantiating the hub
 
 ``bb_hub`` has no parameters. The engine count ``NUM_HASH`` is a constant of the package ``bb_pkg``, and the ``ID`` register returns it. The RTL files are listed in ``rtl/bb_hub.f``, and those of the partition alone in ``rtl/bb_port.f``.
 
-To simulate the RTL you also need three models from the ASAP7 platform (``$FLOW_HOME/platforms/asap7``): the SRAM model ``verilog/fakeram7_2048x39.v`` and the cell models of ``ICGx1_ASAP7_75t_R`` and ``BUFx4_ASAP7_75t_R`` in ``verilog/stdcell``. These two cells are instantiated by the clock gate and clock divider wrappers.
+To simulate the RTL you also need a bank model and two cell models; ``tb/sim_models.f`` lists them. The bank model is the project's ``tb/models/fakeram7_2048x39.sv``, which every simulation and both sign-off configurations use. The ASAP7 platform's ``verilog/fakeram7_2048x39.v`` does not serve: it ORs each write into the old word and drives its read data unknown on an edge with ``ce_in`` low, so a hub simulated with it finds its first lookup uncorrectable. The design relies on three properties of a bank, against which the model of the SRAM that replaces the fakeram is to be checked: a write replaces the word; on an edge with ``ce_in`` high the read port gives the word from before the edge, also when that edge writes it; and the read data holds while ``ce_in`` is low (Specification, Clock gates of the top, relies on the last). The cell models of ``ICGx1_ASAP7_75t_R`` and ``BUFx4_ASAP7_75t_R`` come from the ASAP7 platform (``$FLOW_HOME/platforms/asap7/verilog/stdcell``). These two cells are instantiated by the clock gate and clock divider wrappers.
 
 Board restart
 -------------

@@ -79,7 +79,7 @@ Board link
 Receive
 ~~~~~~~
 
-Board i sends one round every 16 ns as a 128-bit packet on eight data lanes and a frame lane, at 1 Gb/s per lane. Data is centred on the forwarded clock: each bit is valid at least 200 ps before and after the ``rx_fclk`` edge that captures it. One ``rx_fclk`` cycle carries a 16-bit beat. The rising edge captures beat bits [7:0] from ``rx_d[8i+7:8i]`` and the falling edge that follows captures beat bits [15:8]. The frame lane gives two bits a beat, one on each edge.
+Board i sends one round every 16 ns as a 128-bit packet on eight data lanes and a frame lane, at 1 Gb/s per lane. Data is centred on the forwarded clock: each bit is valid at least 200 ps before and after the ``rx_fclk`` edge that captures it. One ``rx_fclk`` cycle carries a 16-bit beat. The rising edge captures beat bits [7:0] from ``rx_d[8i+7:8i]`` and the falling edge that follows captures beat bits [15:8]. The frame lane gives two bits a beat, one on each edge. ``rx_fclk`` is within 300 ppm of 500 MHz. A packet is taken only after ``rx_fclk`` has run two more cycles after its last beat, so a board that stops its clock keeps it running 4 ns after its last packet.
 
 A packet takes eight beats. Beat k carries packet bits [16k+15:16k]. The frame lane is 1 on both edges of beat 0 and 0 on both edges of beats 1 to 7.
 
@@ -141,11 +141,11 @@ After correction the word's tag is compared with the lookup's tag. If equal, the
 Frame, logical parities and branch bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The frame holds 25 bits for each patch and type (qubit q = 5 row + column). The logical parity of patch p, type X is the XOR of its X frame bits 0, 5, 10, 15 and 20; for type Z it is the XOR of its Z frame bits 0 to 4. The port's branch bit p is the logical parity of patch p, type X. A round is complete when all eight of its lookups have returned and been applied. Rounds complete in order.
+The frame holds 25 bits for each patch and type (qubit q = 5 row + column). The logical parity of patch p, type X is the XOR of its X frame bits 0, 5, 10, 15 and 20; for type Z it is the XOR of its Z frame bits 0 to 4. The port's branch bit p is the logical parity of patch p, type X. A round is complete when all eight of its lookups have returned and been applied. A packet that makes no lookups (cases 1 and 2 of Round processing, or any round while ``decode_en`` is 0) never completes. Rounds complete in order.
 
 Writing 1 to ``CTRL.frame_clear`` clears the frame, so the logical parities and branch bits become 0. A link reset clears neither; a core reset clears both.
 
-The branch vector has port i's branch bit p at bit 4i + p. Every port gets the whole vector. A change of a port's branch bits appears in every port's vector within 4 core cycles.
+The branch vector has port i's branch bit p at bit 4i + p. Every port gets the whole vector. A port's branch bits reach every port's vector one core cycle after its parities change.
 
 Transmit
 ~~~~~~~~
@@ -172,7 +172,7 @@ Each port sends one 128-bit packet every 16 core cycles from the end of core res
    * - [127:112]
      - CRC-16 as on the receive link
 
-Fields [57:0] are sampled together, from one core cycle, before the packet's first beat, so the parities and round number always belong together.
+Fields [57:0] are registered at the ``core_clk`` edge one cycle before the edge that launches beat 0, so the parities and round number always belong together.
 
 Log stream
 ----------
@@ -191,7 +191,7 @@ A record is sent in each cycle where ``log_valid`` and ``log_ready`` are both 1.
    * - [58:56]
      - Lookup j (0 for kind 3)
    * - [55:40]
-     - Sequence number of the round
+     - Sequence number of the round. Kind 3: the number of the packet that arrived
    * - [39:16]
      - Kinds 1 and 2: the lookup's window. Kind 3: bits [31:16] the expected sequence number, bits [39:32] 0
    * - [15:9]
@@ -206,7 +206,7 @@ A port has ``NUM_HASH`` + 1 record sources: one for each lookup lane (lookup j i
 Registers
 ---------
 
-APB3 with wait states. Reads of unmapped addresses return 0, and writes to them are ignored, both without error. ``apb_pslverr`` is 1 only where stated below. Every transfer takes at least 4 ``apb_clk`` cycles from ``apb_psel``, because it crosses into ``core_clk`` and back.
+APB3 with wait states. Reads of unmapped addresses return 0, and writes to them are ignored, both without error. Bits that a register does not define read 0, and writes to them are ignored. A write-only register reads 0, without error. ``apb_pslverr`` is 1 only where stated below. Every transfer takes at least 4 ``apb_clk`` cycles from ``apb_psel``, because it crosses into ``core_clk`` and back.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -376,6 +376,8 @@ Requests that meet
      - Allowed. With aligned boards the last return of a round can reach ``lkr_`` up to 15 cycles after the round's first request (16 with a table write between). Each lookup keeps its own round's sequence number, window and tag until it returns, so records and frame updates belong to the right round
    * - ``counter_clear`` and returned words
      - Timed at the partition's ports: the clear splits the returns where the ``cfg_req`` of the ``CTRL`` write reaches the partition (cycle c). A word on ``lkr_`` in cycle c or earlier is counted before the clear, so no counter holds it after the clear. A word in cycle c + 1 or later is counted after it. This holds for one or two corrected words in the same cycle, and ``HITS``, ``MISSES``, ``UNCORRECTABLE`` and ``CORRECTED`` split the returns alike
+   * - ``frame_clear`` and returned words
+     - As for ``counter_clear``: a word on ``lkr_`` in cycle c or earlier is cleared with the frame, one in cycle c + 1 or later is applied after the clear. The parities and branch bits follow the frame
    * - A read of a counter and returned words
      - A read whose ``cfg_req`` reaches the partition in cycle r returns the count of words that reached ``lkr_`` up to cycle r - 2. Words in cycles r - 1 and r, one or two a cycle, are in the next read. This holds for ``CORRECTED`` as for ``HITS``, ``MISSES`` and ``UNCORRECTABLE``
    * - Several log sources in one cycle

@@ -76,9 +76,9 @@ In both models, lookups with an even number read the word that the table write c
      - 1,978,435
      - about 50 s
    * - ``lookup_pipeline``
-     - 2 ports of 2 lanes and 2 banks. 4 credits and 4 queue entries a lane. Rounds of 4 lookups a lane at any phase, at least 15 cycles apart on each port. At most one table operation, a write or a read-back of either bank
-     - 1,351,484
-     - about 80 s
+     - 2 ports of 2 lanes and 2 banks. 4 credits and 4 queue entries a lane. Rounds of 4 lookups a lane at any phase, at least 14 cycles apart on each port. At most one table operation, a write or a read-back of either bank
+     - 1,355,372
+     - about 85 s
 
 .. list-table:: Checks
    :header-rows: 1
@@ -136,7 +136,7 @@ Findings
 Rounds overlap
 ~~~~~~~~~~~~~~
 
-Because the lane order is free, the allocator can hold one lane back while it serves the others, and that lane then drains its queue at one grant a cycle. In the pipeline model the last lookup of a round is then registered in ``lkr_`` in cycle 15 of its round, or in cycle 16 when a table operation falls in between (cycle 0 registers the round's detection events). Both figures are exact, since the model fails with bounds of 14 and 15. At full size, seven lanes keep the four banks of a side busy up to cycle 9, which gives cycles 16 and 17. These full-size figures follow from the same schedule and were not model-checked. A port's rounds can start 15 cycles apart, so the last returns of one round can arrive after the port has registered the next round. The counterexample (pipeline model with overlap forbidden) has both ports register their events in cycle 0. Lanes 0 and 1 belong to port 0 and lanes 2 and 3 to port 1. The allocator serves lanes 0 and 1 in cycles 3 and 4, lanes 0 and 2 in cycles 5 and 6, lanes 1 and 2 in cycles 7 and 8, and lane 3 alone in cycles 9 to 12. Port 1 starts its next round so that its cycle 0 is cycle 15, the cycle in which the last return of lane 3 is registered. The partition must therefore keep each lookup's round sequence number, window, tag and lookup number with the lookup until it returns, and must not take them from the current round. The model carries the round with every lookup and confirms that a lane never has more than 4 lookups in flight, from at most two rounds.
+Because the lane order is free, the allocator can hold one lane back while it serves the others, and that lane then drains its queue at one grant a cycle. In the pipeline model the last lookup of a round is then registered in ``lkr_`` in cycle 15 of its round, or in cycle 16 when a table operation falls in between (cycle 0 registers the round's detection events). Both figures are exact, since the model fails with bounds of 14 and 15. At full size, seven lanes keep the four banks of a side busy up to cycle 9, which gives cycles 16 and 17. These full-size figures follow from the same schedule and were not model-checked. A port's rounds can start 14 cycles apart (see Decisions), so the last returns of one round can arrive after the port has registered the next round. The counterexample (pipeline model with overlap forbidden) has both ports register their events in cycle 0. Lanes 0 and 1 belong to port 0 and lanes 2 and 3 to port 1. The allocator serves lanes 0 and 1 in cycles 3 and 4, lanes 0 and 2 in cycles 5 and 6, lanes 1 and 2 in cycles 7 and 8, and lane 3 alone in cycles 9 to 12. Port 1 starts its next round so that its cycle 0 is cycle 15, the cycle in which the last return of lane 3 is registered. The partition must therefore keep each lookup's round sequence number, window, tag and lookup number with the lookup until it returns, and must not take them from the current round. The model carries the round with every lookup and confirms that a lane never has more than 4 lookups in flight, from at most two rounds.
 
 Table write stream
 ~~~~~~~~~~~~~~~~~~
@@ -146,7 +146,7 @@ A stream of table writes can starve lookups, but the APB cannot produce one. Wri
 Credits at the stated load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four credits are enough. Even for the lane that is held back, the credit of the first grant of a round reaches the partition's counter by the end of cycle 13 (cycle 12 in the model), and the next round's first lookup falls due in cycle 16 at the earliest. The interface defines no stall for a lane without credit, and none is needed.
+Four credits are enough. Even for the lane that is held back, the credit of the first grant of a round reaches the partition's counter by the end of cycle 13 (cycle 12 in the model), and the next round's first lookup falls due in cycle 15 at the earliest. The interface defines no stall for a lane without credit, and none is needed.
 
 Fixed latency
 ~~~~~~~~~~~~~
@@ -180,7 +180,7 @@ The interface leaves the following open. The models take the choices below, and 
    * - When a returned credit can be used
      - The partition registers the pulse, counts it in the next cycle and spends it from the cycle after. A partition that spends it earlier is also safe, because the entry has already left the queue
    * - Shortest time between two rounds of a port
-     - 15 cycles. One cycle of synchronizer jitter in the elastic buffer can shorten the link's 16-cycle period
+     - 14 cycles. ``rx_fclk`` is within 300 ppm of 500 MHz (Interface, Receive). A board fast by e sends its rounds 16 / (1 + e) ns apart, under 16 ns, so the core can register two of them 15 cycles apart, and one cycle of synchronizer jitter in the elastic buffer takes one more
    * - Table operations
      - At most one in a round, as the APB allows
    * - Read data when the next cycle writes the bank
@@ -232,7 +232,7 @@ The models check these rules at every step. The testbench drives and observes on
 Failing copies
 --------------
 
-To confirm that the checks can fail, a protocol fault was planted in a copy of each model under ``build/model/``. Every copy failed as listed, with the number of steps in its error trace, and none of the faults is kept in ``model/``.
+To confirm that the checks can fail, a protocol fault was planted in a copy of each model under ``build/model/``. Every copy failed as listed, with the number of steps in its error trace, and none of the faults is kept in ``model/``. The pipeline copies were run with rounds at least 15 cycles apart. A spacing of 14 only adds behaviours, so each of them fails at 14 as well, with a trace no longer than the one listed; this was derived, not run.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +287,7 @@ To confirm that the checks can fail, a protocol fault was planted in a copy of e
      - Word that the grant order does not allow
      - 9
 
-The findings came from copies with changed limits. The pipeline model with a bound of 15 (14 without table operations) fails at the held-off lane, and with overlap forbidden it fails with the counterexample of the first finding. With table writes allowed in every cycle it fails as the second finding describes.
+The findings came from copies with changed limits. The pipeline model with a bound of 15 (14 without table operations) fails at the held-off lane, at a round spacing of 14 as at 15, and with overlap forbidden it fails with the counterexample of the first finding. With table writes allowed in every cycle it fails as the second finding describes.
 
 Limits of the models
 --------------------

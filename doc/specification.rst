@@ -237,7 +237,7 @@ Elastic buffer
 
 In 12 ns the writer adds at most 6 more beats. The writer therefore never sees more than 7 of the 8 entries in use, and the buffer never blocks a write.
 
-A frequency offset between the board and the hub does not change this, because the bound holds for each entry and not on average. With the board fast by a fraction e, the writer adds at most floor(6 / (1 - e)) beats in 12 ns, which stays under 8 for any e under 25%. A plausible offset of a few hundred ppm is far inside that. The offset shows only at the transmit side, which sends the latest complete round every 16 core cycles. A board faster than the hub by e therefore has one round in every 1/e that is not named in any transmit packet (its frame changes are carried by the next packet), and a slower board has one round in every 1/e named twice.
+A frequency offset between the board and the hub does not change this, because the bound holds for each entry and not on average. With the board fast by a fraction e, the writer adds at most floor(6 / (1 - e)) beats in 12 ns, which stays under 8 for any e under 25%. ``rx_fclk`` is within 300 ppm of 500 MHz (Interface, Receive), so e is at most 3 x 10^-4 and the writer adds at most 6 beats. The offset shows in two places. The transmit side sends the latest complete round every 16 core cycles, so a board faster than the hub by e has one round in every 1/e that is not named in any transmit packet (its frame changes are carried by the next packet), and a slower board has one round in every 1/e named twice. A faster board's rounds also arrive 16 / (1 + e) ns apart, so the core registers two of them 15 cycles apart where they straddle a core edge, and the cycle of synchronizer jitter in the write pointer's crossing takes one more: rounds of a port can start 14 core cycles apart (Lookup protocol, Decisions).
 
 Throughput
 ~~~~~~~~~~

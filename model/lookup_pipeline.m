@@ -10,8 +10,9 @@ const
   LOOKUPS: 4;
   UNWAITED_RETURN: 5;
 
-  -- Rounds of a port may come one cycle early, from synchronizer jitter in the elastic buffer
-  ROUND_SPACING: 15;
+  -- Rounds of a port may come two cycles early: a board up to 300 ppm fast registers two rounds
+  -- 15 cycles apart, and synchronizer jitter in the elastic buffer takes one more
+  ROUND_SPACING: 14;
 
   -- Latest lkr_ cycle of a lookup, counted from the cycle that registers its round's events
   RETURN_BOUND: 16;
