@@ -27,8 +27,8 @@ def main():
     top_own = die - 8 * port - BANK_ALLOWANCE_MW
     failed = False
     for name, value, limit, detail in (
-        ("port_power", port, PORT_MAX_MW, "partition, workload run at TT"),
-        ("die_power", die, DIE_MAX_MW, "die, workload run at TT"),
+        ("port_power", port, PORT_MAX_MW, "partition, sustained traffic of the workload run at TT"),
+        ("die_power", die, DIE_MAX_MW, "die, sustained traffic of the workload run at TT"),
         ("top_own_power", top_own, TOP_OWN_MAX_MW,
          f"die {die:.2f} less 8 x {port:.3f} and 8 banks at 4 mW"),
     ):

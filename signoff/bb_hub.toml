@@ -3,6 +3,13 @@
 include = ["signoff/bb_hub.limits.toml", "signoff/bb_hub_common.toml", "flow/bb_hub/power_sources.toml"]
 design = "designs/bb_hub.json"
 
+# Power, and the drop that follows from it, are judged on the sustained
+# traffic of the workload run (+test=workload +seed=1), as in the partition's
+# configuration, whose comment gives the times.
+[power]
+from_ns = 6300
+to_ns = 7150
+
 [files]
 synth = "build/bb_hub/synth/bb_hub.v"
 def = "build/bb_hub/flow/results/asap7/bb_hub/base/6_final.def"
