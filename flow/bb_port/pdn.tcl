@@ -15,6 +15,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 straps stand at half the M6 pitch: at 10.8 um the clock leaf buffers
 # between them dropped 0.65% against the partition's 0.5%.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.12 -pitch 5.4 -offset 2.7
+# That pattern leaves 2.7 um of rail at the core's west edge and 4.4 um at
+# its east edge fed from one side only. A pair at each edge feeds those rail
+# ends from both sides: a clock leaf buffer on the west edge dropped 0.53% of
+# VSS in the sustained traffic of the workload run without it.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.12 -pitch 5.4 -offset 0.3 -number_of_straps 1
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.12 -pitch 5.4 -offset 60.6 -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.192 -pitch 10.8 -offset 2.7
 
 # Join the layers
