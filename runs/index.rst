@@ -267,5 +267,14 @@ Each row is a run that decided something. Slack is at SS (0.63 V, 100 C) with 5%
      -
      -
      - partition SIGNOFF PASS, 2.17 mW; top FAIL on ir (a bump file of the larger die) and open on the two tool: rows; with the bump file made again, power and ir pass alone (drop 1.01% and 1.30%); die 60.01 mW
+   * - Power and drop on the sustained traffic (power_window.rst)
+     - Partition layout of 0fe87e4, then layouts of 9e29ebf, built stage by stage in a build folder that started empty
+     - ``signoff --only power,ir`` of the partition with and without the window; partition grid with an M5 pair at each core edge; ``signoff run --record`` of both levels, ``make checks``, ``make check-power-targets``
+     - partition +4.2, top lanes -23.1 (tool: row), top registers +24.8, flat +10.4
+     - 
+     - partition +9.0, top lanes -20.2 (tool: row), top +15.7 at FF
+     - partition 0; top 120 tracks at global route, detailed route clean
+     - 0
+     - window 6,300 to 7,150 ns: old grid 4.30 mW and VSS drop 0.53% (share 0.5%); new grid partition SIGNOFF PASS, 4.28 mW, drop 0.34% / 0.35%; top OPEN on the two tool: rows only, die 89.74 mW, drop 1.27% / 1.16%
 
 The transmit lanes miss with ideal clocks because the forwarded clock's edge then leaves out the divider flop and its buffer, while the lanes count their launch flops' full output chain. They are judged from the clock tree on, where the routed partition meets them at both corners.
