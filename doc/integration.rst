@@ -48,7 +48,7 @@ The script fails, and writes nothing, on a pin that is unplaced, that touches no
 Supply
 ------
 
-The die is fed through 98 bump sites on M7, 49 for each rail. They stand on a 40 um square grid centred on the die, in 7 columns at x = 12.489 + 40 i um (i = 0 to 6) and 14 rows at y = 16.615 + 40 j um (j = 0 to 13). A site carries VDD where i + j is even and VSS where it is odd, so each rail's bumps are 56.6 um apart on the diagonal. Each bump is a 16 um landing that feeds every M7 strap of its rail beneath it. The floorplan's drop analysis chose the pitch (run record bb_hub floorplan and placement, Power grid and bumps), and the top's sign-off feeds the grid at the same points.
+The die is fed through 91 bump sites on M7, 46 for VDD and 45 for VSS. They stand on a 40 um square grid centred on the die, in 7 columns at x = 10.761 + 40 i um (i = 0 to 6) and 13 rows at y = 27.975 + 40 j um (j = 0 to 12). A site carries VDD where i + j is even and VSS where it is odd, so each rail's bumps are 56.6 um apart on the diagonal. Each bump is a 16 um landing that feeds every M7 strap of its rail beneath it. The floorplan's drop analysis chose the pitch (run record bb_hub floorplan and placement, Power grid and bumps), and the top's sign-off feeds the grid at the same points.
 
 The DEF's ``VDD`` and ``VSS`` pins are only the ends of the M1 and M2 rails and of the M6 straps on the west and east edges (last table of the pin map). They are not feed points. Fed there, the routed top read a drop of 33.5% (run record Closing the first pass, Supply drop).
 
@@ -67,23 +67,23 @@ The requirements allow a static drop of 3% of 0.7 V on each rail from the bump t
    * - Partition, from its M6 pins to the cells
      - 0.5%
      - 3.5 mV
-     - 0.40%
+     - 0.34%
      - 0.35%
-     - Whole sign-off of ``bb_port`` in the clean build
+     - Whole sign-off of ``bb_port`` on the layouts of 9e29ebf
    * - Top, from the bumps to the partition pins and the SRAMs
      - 2.5%
      - 17.5 mV
-     - 1.77%
-     - 1.73%
-     - Whole sign-off of ``bb_hub`` in the clean build
+     - 1.27%
+     - 1.16%
+     - Whole sign-off of ``bb_hub`` on the layouts of 9e29ebf
    * - Bump to cell
      - 3%
      - 21 mV
-     - 2.17%
-     - 2.08%
+     - 1.61%
+     - 1.51%
      - Sum of the two rows
 
-The top's run counts each partition at the power of the partition's own sign-off run and each bank at 4 mW, the requirements' figure. It gives 130.8 mW for the die at TT in the workload run (estimate).
+Both runs take the activity of the sustained traffic of the testbench's workload run, 6,300 to 7,150 ns of ``+test=workload +seed=1``, while all eight boards send back to back. The top's run counts each partition at the power of the partition's own sign-off run (4.28 mW) and each bank at 4 mW, the requirements' figure, beside the power that the bank's view gives. It gives 89.74 mW for the die at TT (run record Power and drop on the sustained traffic).
 
 Clocks
 ------

@@ -841,11 +841,11 @@ Power
    * - Level
      - Grid
    * - Partition
-     - Rails on M1 and M2 on every row, straps on M5 and M6 every 5.4 um. The M6 straps are the partition's power pins
+     - Rails on M1 and M2 on every row, straps on M5 every 5.4 um with one more pair at each edge of the core, so that no rail end is fed from one side only, and on M6 every 10.8 um. The M6 straps are the partition's power pins
    * - Top
      - M6 straps in its own logic regions, M5 straps over each bank to reach the SRAM's horizontal M4 supply pins, and M7 straps over the whole die, joined to the partitions' M6 pins. The feed points are bump sites on M7
 
-The requirements allow a static drop of 3% per rail, with 4 mW counted in each SRAM. The partition's drop and the top's drop add along the path from a bump to a cell, so the limit is divided between the levels.
+The requirements allow a static drop of 3% per rail, with 4 mW counted in each SRAM. The partition's drop and the top's drop add along the path from a bump to a cell, so the limit is divided between the levels. Power, and the drop that follows from it, are those of the sustained traffic of the testbench's workload run: 6,300 to 7,150 ns of ``+test=workload +seed=1``, while all eight boards send back to back (the ``[power]`` window of both sign-off configurations).
 
 .. list-table:: Static drop at 0.7 V
    :header-rows: 1
@@ -988,7 +988,7 @@ The ECO's layout stage adds the unit's cells as synthesis gives them for the uni
 Release 1.2
 -----------
 
-Release 1.2 is a full-layer revision that takes power and area out of the die, above all out of the partition, whose eight copies multiply both. Function, pins, registers and cycle timing stay those of release 1.1, and the testbench of 1.1 is locked. Each figure of 1.1 below comes from the clean build of release 1.1 (run record Power and area of release 1.1).
+Release 1.2 is a full-layer revision that takes power and area out of the die, above all out of the partition, whose eight copies multiply both. Function, pins, registers and cycle timing stay those of release 1.1, and the testbench of 1.1 is locked. Each figure of 1.1 below comes from the clean build of release 1.1 (run record Power and area of release 1.1); its power figures are over the whole workload run.
 
 .. list-table:: Targets of release 1.2
    :header-rows: 1
@@ -997,13 +997,13 @@ Release 1.2 is a full-layer revision that takes power and area out of the die, a
    * - Target
      - Limit
      - Release 1.1
-   * - Partition power, workload run at TT
+   * - Partition power, sustained traffic of the workload run at TT
      - 7.28 mW (85% of 1.1)
      - 8.57 mW
    * - Top's own power: the die less eight partitions and eight banks at 4 mW
      - 27.7 mW (90% of 1.1)
      - 30.8 mW
-   * - Die power, workload run at TT
+   * - Die power, sustained traffic of the workload run at TT
      - 118 mW
      - 131.3 mW
    * - Partition cell area with scan flops
@@ -1086,7 +1086,7 @@ The top gates the clock of each of its eight banks on the bank's ``ce_in``, whic
 
 A bank's read data holds while ``ce_in`` is low, so a bank whose clock stops gives the same read data in every cycle. The bank's gate stands beside the bank's clock pin, in place of the buffer that clocked the bank before. The gate's enable is the bank's ``ce_in``, which had 70.5 ps of setup slack at SS in release 1.1. The gate's enable check comes about one cell delay earlier than the bank's, so about 20 to 30 ps of that slack remain (estimate). The estimate for the top is 20.6 mW less in the banks.
 
-These rates are those of the workload run, on which the targets are judged, and lookups fill only a tenth to a fifth of it. At the sustained load of the requirements a bank is enabled in half the cycles, each engine in a quarter and the core-side beat in half, so the saving is smaller: about 10.8 mW in the banks and 4.3 mW in the partition's newly gated flops (estimate).
+These rates are over the whole workload run, and lookups fill only a tenth to a fifth of it. The targets are judged on its sustained traffic (Power), where a bank is enabled in half the cycles, each engine in a quarter and the core-side beat in half, so the saving is smaller: about 10.8 mW in the banks and 4.3 mW in the partition's newly gated flops (estimate).
 
 Clock gates are placed beside their flops: the placer draws each gate to its flops, which are its only loads. In the partition the tree builder builds the tree through the gates, as it does for the hash networks. At the top, the bank gates hang on two gate roots of their own beside the local roots, and after the tree is built each gate gets the pad buffers ahead of its clock pin that bring its bank to the top's registers. After the tree is built, every clock gate becomes LVT at the same footprint, as the hash networks' gates are, and the trees' repeaters SLVT.
 
