@@ -61,3 +61,8 @@ Open points
 -----------
 
 The run ended 70 s inside the 45 minutes, so the margin depends on the load of the rest of the machine. The longest parts were ``sim-lookup`` and ``function-bb_hub``. Each waits for a build of the hub testbench whose largest C++ file compiles on one core. Under this load each such compile got about 40% of a core. The monitor build of ``sim-lookup`` took 43 minutes and the build of ``sim`` 34, where the build of ``sim`` took 12 minutes alone at a load average of about 7. The run was not repeated on an idle machine, and the parts' core counts were not tuned beyond this run. At the start the parts ask for more than 15 cores (24 for the two function parts), because the sign-off command counts 4 cores for each build while a build keeps all 4 busy only while its small files compile.
+
+Landing checks of 65f9c6c
+-------------------------
+
+A clean clone of commit 65f9c6c (the power window, the partition's edge straps and the documents of issues 23 and 24) ran ``.ci/run`` with an empty ``HOME`` from 19:07:25 UTC on 2026-12-25, while the partition's ``signoff run --release`` shared the machine at 4 cores. It ended with exit 0 after 2,076 s: ``test: 11 passed, 0 failed``. Seconds of wall time and of CPU for each part, from the parts' verdict files: function-bb_hub 2,070 and 8,354; function-bb_port 1,708 and 5,742; sim 1,880 and 1,726; sim-lookup 1,877 and 1,741; early-bb_port 528 and 488; early-bb_hub 308 and 212; layout 100 and 99; proof 81 and 66; equiv 25 and 33; synth-bb_hub 9 and 10; floorplan 2 and 1.
