@@ -139,4 +139,6 @@ Own checks
 
 ``make lane-table LANE_TABLE=runs/lane_table_1_2.rst`` renewed the lane table from these logs: every lane inside its budget, worst receive margin 36.6 ps and worst transmit margin 36.6 ps at SS (47.3 and 36.7 ps on the layouts of 9ada76b). The receive lanes moved about 10 ps earlier with the new partition layout.
 
-Not run on these layouts: ``make handoff``, ``signoff run --release`` at either level, and a clean-clone ``make signoff``.
+``make handoff THREADS=4`` on these layouts, after both sign-off runs (19:46 to 19:54 UTC): every hand-off check passed, the merged GDS's (one top cell, eight partitions, 53,931 cells in the partition as in its DEF) and the checksums of each level's GDS and constraints against its sign-off run (bb_port PASS, bb_hub OPEN).
+
+``signoff run signoff/bb_port.toml -j 4 --release`` was started at 19:06 UTC beside the landing checks and had passed every check it had reached (lock, lvs, grid, equiv, electrical, parasitics, corners, slack, rtl, crossings and routing among them) when this record was written at 20:30 UTC; its verdict is not known. Not run on these layouts: ``signoff run --release`` of the top, and a clean-clone ``make signoff``.
